@@ -6,6 +6,7 @@ export TMPDIR ?= /tmp
 
 include model/murphi/model.mk
 include tb/sim.mk
+include formal/formal.mk
 include flow/wcd_slice/flow.mk
 include flow/almond_wcd/flow.mk
 include flow/handoff.mk
@@ -16,6 +17,7 @@ include scripts/checks.mk
 help:
 	@echo "make model      Murphi models of the link protocol and the window pipeline"
 	@echo "make sim        every testbench run on the RTL"
+	@echo "make formal     SymbiYosys proofs of rules inside the design (formal-mutants: each fails on its mutant)"
 	@echo "make ci         the checks that run on every landing"
 	@echo "make slice-place, top-place, ...   flow stages of each level"
 	@echo "make signoff    both levels from RTL to GDS, sign-off and the project's own checks"

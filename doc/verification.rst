@@ -439,7 +439,9 @@ What the bench does not check
 
 Some changes inside the design cannot be seen at the ports of ``almond_wcd``,
 or only as timing that the specification leaves free, so no run can catch
-them. The mutant check of sign-off may still draw them:
+them. The mutant check of sign-off may still draw them. Where a documented rule
+covers one, a formal proof checks that rule on its unit instead (see Formal
+proofs below):
 
 * The slot contents that an update queue loads during reset
   (``wcd_update_fifo``). A slot has no reset. The clock gate that opens during
@@ -455,7 +457,12 @@ them. The mutant check of sign-off may still draw them:
   pass on seeds 1, 2 and 3. A copy that kept the mutant's slot beside the
   design's saw the two differ in up to 10,712 cycles of a run, with slot 3 at
   the head of the queue in up to 13 of them, and never while the head was
-  valid.
+  valid. The mutant does break a rule of the specification (Resets): every
+  clock gate is forced open while its domain's reset is asserted. The formal
+  job ``update_fifo_reset`` checks that rule on both queues of a slice, where
+  every slot must take the data at its port in each cycle of reset. It passes
+  on the RTL. On the copy with mutant 12 (``make formal-mutants``) it fails at
+  the first reset edge, on slot 3 of both queues.
 * The data of the four beats that answer a rewind (``wcd_request``), and one
   cycle of their timing. Mutant 97 of the last top run inverts bit 2 of
   ``BEATS`` where a rewind ends in slice 6, so that the state machine goes from
@@ -471,7 +478,12 @@ them. The mutant check of sign-off may still draw them:
   later traffic moves with it. The specification sets no time for a restore or
   resync, and beats may come with gaps, so a run that held that cycle would
   check the RTL against itself rather than against the specification. All
-  thirteen runs pass on that copy on seeds 1, 2 and 3.
+  thirteen runs pass on that copy on seeds 1, 2 and 3. The formal job
+  ``request_beats`` checks the rule of the interface document at
+  ``wcd_request``, whose request and beat ports reach the slice's ports through
+  one register each. It passes on the RTL. On the copy with mutant 97 it fails
+  on the first beat of a rewind, which carries ``16'h8000`` from the log's read
+  port where the rule wants 0.
 * Whether the log's March C- repeats a write in its last element
   (``wcd_march`` in ``u_mbist.u_log_march``). The last element then reads and
   writes 0 at every address, which adds 64 cycles to the log test and leaves
@@ -518,7 +530,15 @@ them. The mutant check of sign-off may still draw them:
   while the flag was set. In a copy of the RTL that kept the mutant's flag
   beside the design's, the two never differed, and the flag was never 1
   outside ``IDLE``, in all thirteen runs on seeds 1, 2 and 3. With the
-  inversion itself, all thirteen runs pass on the same seeds.
+  inversion itself, all thirteen runs pass on the same seeds. The formal job
+  ``resync_pending`` proves the argument by induction. It runs ``wcd_resync``
+  beside a copy with the inversion from a core reset, and every output of the
+  two is equal in every cycle. The steps of the argument are its strengthening
+  assertions, and its only assumption about the inputs is that
+  ``link_entered`` is high in the first cycle of UP alone, which the job
+  ``link_entered`` proves of ``wcd_peer_rx`` from any start state. The mutant
+  therefore changes no output of the design, although sign-off's own proof on
+  the whole top leaves it undecided.
 
 Sign-off's own mutated design of the last top run, built with this bench,
 gives the same results for mutants 1, 12 and 97 on seed 1. With mutants 1 and
@@ -547,5 +567,83 @@ stored although the partner never accepted it. The first error reads
 ``reference: the record of the command tagged 0134 was never sent``. On the
 RTL as it stands, the run and the whole bench pass on the same seeds.
 Sign-off's bench takes at most twelve runs, and the list under ``bench`` in
-``designs/almond_wcd.json`` holds the other twelve, so sign-off's mutant check
-does not run ``maintenance_entry`` yet.
+``designs/almond_wcd.json`` holds the other twelve, so ``maintenance_entry``
+runs as a bench of its own (``[[extra_bench]]`` in ``signoff/almond_wcd.toml``),
+which counts for the mutant and coverage checks.
+
+Formal proofs
+=============
+
+A rule that holds only inside the design cannot be checked by the bench.
+Sign-off's design check fails a bench that reaches inside ``dut``, and its
+mutant check builds the bench around a flattened netlist in which no slice
+port keeps its name, so a monitor on a slice's ports could neither pass the one
+nor be built for the other. Such rules are proved with SymbiYosys on the unit that
+holds them instead. ``make formal`` runs the four jobs in ``formal/`` on the RTL,
+and each must pass. ``make formal-mutants`` runs ``request_beats`` and
+``update_fifo_reset`` on copies of the RTL with sign-off's mutants 97 and 12,
+and each must fail. The copies are derived by ``formal/formal.mk`` with ``sed``,
+and a pattern that no longer matches exactly once stops the build. Every job
+prints one line with its verdict and time, and its log is
+``build/formal/NAME.log``.
+
+==================  ====================  ============================================  ================
+Job                 Unit                  Property                                      Engine
+==================  ====================  ============================================  ================
+link_entered        ``wcd_peer_rx``       ``link_entered`` is high only in the first    smtbmc z3,
+                                          cycle of UP, with ``link_up`` high and low    k-induction
+                                          in the cycle before
+resync_pending      ``wcd_resync`` and    every output of the two equal in every        smtbmc z3,
+                    its copy with         cycle after the first reset edge              k-induction
+                    mutant 1
+request_beats       ``wcd_request``       at most four beats for each request and       abc pdr
+                                          none without one. The beats of a rewind
+                                          come only after ``drained`` and are all 0
+update_fifo_reset   ``wcd_update_fifo``,  in each cycle of reset, every slot takes      smtbmc z3,
+                    74 and 66 bits wide   the data at its port                          k-induction
+==================  ====================  ============================================  ================
+
+Each job drives the unit's clock from ``formal/formal_clock.v``, which toggles
+at every solver step, and models the clock gate cell with
+``tb/asap7_cells.sv``. A gated register therefore loads only in a cycle in which
+its gate's latch has opened. Inputs are free in every cycle unless an
+assumption below restricts them. Each assumption comes from a section of the
+document "Almond-WCD specification" or "Almond-WCD interface".
+
+==================  ============================================  ===============================
+Job                 Assumption                                    Source
+==================  ============================================  ===============================
+link_entered        none, and any start state                     (none)
+resync_pending      reset in the first cycle                      specification, Resets
+resync_pending      ``link_entered`` only with ``link_up`` high   specification, Link start and
+                    and ``link_up`` low in the cycle before       Partner restart, restore and
+                                                                  resync; proved by link_entered
+request_beats       reset in the first cycle                      specification, Resets
+request_beats       no request until the fourth beat of the       interface, Requests and beats
+                    last one has left
+request_beats,      ``scan_en`` = 0                               specification, Clocks and modes
+update_fifo_reset                                                 (functional mode)
+==================  ============================================  ===============================
+
+``resync_pending`` leaves ``scan_en`` free, because both walks share it.
+Its strengthening assertions name ``pending``, ``phase`` and the other
+registers of ``wcd_resync``, and ``update_fifo_reset`` names the slots of
+``wcd_update_fifo``, so a rename there must be followed in ``formal/``. No job
+covers a 64-bit sum, and all of them use z3, through smtbmc or as the witness
+solver of abc pdr. The jobs take a few seconds each.
+
+The mutant copies fail as follows:
+
+=======================  ====================================================
+Job on its mutant        Failure
+=======================  ====================================================
+request_beats (97)       ``assert (beat_data == 16'h0)`` at step 9: a rewind
+                         after reset, ``drained`` high, then ``LOG_WAIT`` and
+                         a first beat of ``16'h8000`` from the log's read port
+update_fifo_reset (12)   the slot 3 assertions of both queues at step 3, the
+                         first reset edge
+=======================  ====================================================
+
+Sign-off's mutant check judges the bench alone, so it still counts mutants 1,
+12 and 97 as survivors. The jobs stand beside it and do not change its
+figures.

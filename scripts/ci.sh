@@ -53,6 +53,10 @@ step wcd_slice_function signoff_step "$out/wcd_slice_function" run signoff/wcd_s
 step almond_wcd_function signoff_step "$out/almond_wcd_function" run signoff/almond_wcd.toml -j 8 \
   --only "$(cat signoff/ci_checks)" --out "$out/almond_wcd_function"
 
+# Proofs of rules inside the design, and each property failing on its mutant
+step formal make formal FORMAL_BUILD=$out/formal
+step formal_mutants make formal-mutants FORMAL_BUILD=$out/formal
+
 # Slice flow through global placement
 step wcd_slice_place make slice-place
 step wcd_slice_floorplan env FLOORPLAN_LEVEL=slice FLOORPLAN_ODB=$slice_placed \
