@@ -44,7 +44,7 @@ You can point them at other files with these make variables:
 Variable                     Default
 ===========================  ==================================================
 ``CHECK_SLICE_ODB``          ``build/slice/results/asap7/wcd_slice/eco/6_final.odb``
-``CHECK_TOP_ODB``            ``build/top/results/asap7/almond_wcd/base/6_final.odb``
+``CHECK_TOP_ODB``            ``build/top/results/asap7/almond_wcd/eco/6_final.odb``
 ``CHECK_SLICE_NETLIST``      ``6_final.v`` beside the slice database
 ``CHECK_TOP_NETLIST``        ``6_final.v`` beside the top database
 ``CHECK_SLICE_LIB``          ``wcd_slice_slow.lib`` beside the slice database

@@ -5,7 +5,7 @@ HANDOFF_STAGING = $(HANDOFF_DIR).partial
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Final databases
-TOP_HANDOFF_VARIANT ?= base
+TOP_HANDOFF_VARIANT ?= eco
 SLICE_HANDOFF_VARIANT ?= eco
 HANDOFF_TOP_RESULTS = build/top/results/asap7/almond_wcd/$(TOP_HANDOFF_VARIANT)
 HANDOFF_SLICE_RESULTS = build/slice/results/asap7/wcd_slice/$(SLICE_HANDOFF_VARIANT)

@@ -2,7 +2,7 @@
 
 CHECKS_BUILD ?= build/checks
 CHECK_SLICE_RESULTS ?= build/slice/results/asap7/wcd_slice/eco
-CHECK_TOP_RESULTS ?= build/top/results/asap7/almond_wcd/base
+CHECK_TOP_RESULTS ?= build/top/results/asap7/almond_wcd/eco
 
 # Final databases and netlists of both levels
 CHECK_SLICE_ODB ?= $(CHECK_SLICE_RESULTS)/6_final.odb

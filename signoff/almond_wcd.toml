@@ -5,8 +5,8 @@ design = "designs/almond_wcd.json"
 
 [files]
 synth = "build/top/results/asap7/almond_wcd/base/1_2_yosys.v"
-odb = "build/top/results/asap7/almond_wcd/base/6_final.odb"
-gds = "build/top/results/asap7/almond_wcd/base/6_final.gds"
+odb = "build/top/results/asap7/almond_wcd/eco/6_final.odb"
+gds = "build/top/results/asap7/almond_wcd/eco/6_final.gds"
 
 [[macro]]
 name = "wcd_slice"

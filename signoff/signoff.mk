@@ -21,7 +21,7 @@ signoff-slice-views: slice-eco
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_VARIANT=eco
 
 signoff-flows: signoff-slice-views
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-eco
 
 signoff: signoff-flows
 	@mkdir -p $(SIGNOFF_LOGS)
