@@ -19,7 +19,9 @@ scan links at SS and TT) and slew (3 data pins at SS), all in the peer port
 corner and listed in `signoff/pending`. The slice figures come from its whole
 sign-off run on commit 9c836bc (runs/reports/wcd_slice_signoff_9c836bc.txt;
 layout of commit bc1665f), the top figures from the run with the flow of commit
-fe30483 (runs/almond_wcd_planned_tree.rst).
+fe30483 (runs/almond_wcd_planned_tree.rst), before its ECO. `make signoff` now
+runs the top's ECO stage and sign-off reads the ECO's database, which no
+sign-off run has read yet (runs/almond_wcd_eco.rst).
 
 ## Targets and results
 
@@ -71,13 +73,15 @@ package `rumur`).
 | `make model` | the Murphi models of the link protocol and the window pipeline |
 | `make slice-gds`, `make slice-eco` | the slice from RTL to GDS, then its scripted ECO on the routed database |
 | `make slice-abstract SLICE_ABSTRACT_VARIANT=eco` | the slice's LEF and Liberty views, one corner a session |
-| `make top-final`, `make top-eco` | the top from RTL to GDS on the slice's views, then its scripted ECO |
+| `make top-final`, `make top-eco` | the top from RTL to GDS on the slice's views, then its scripted ECO (the database that sign-off reads) |
+| `make formal`, `make formal-mutants` | SymbiYosys proofs of rules inside the design, and the same properties failing on sign-off's surviving mutants |
 | `make signoff` | both levels to GDS, both sign-off runs and the project's own checks |
 | `make own-checks` | the project's own checks on the final netlists and layout |
 | `signoff run signoff/wcd_slice.toml`, `signoff run signoff/almond_wcd.toml` | sign-off of each level |
 
 Every flow stage is redone only when the content of its inputs changes. `make
-ci` runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`, the
+ci` runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`,
+`make formal` and `make formal-mutants`, the
 slice flow through placement with the floorplan check (and the same check on a
 planted fault, which it must catch), an abstract of the placed slice, the top's
 synthesis on it in a folder of its own, and `signoff run --early` on the placed
@@ -106,7 +110,7 @@ an existing `build/handoff` is left as it was.
 
 | Variable | Default | Selects |
 |---|---|---|
-| `TOP_HANDOFF_VARIANT` | `base` | the top's flow variant |
+| `TOP_HANDOFF_VARIANT` | `eco` | the top's flow variant |
 | `SLICE_HANDOFF_VARIANT` | `eco` | the slice's flow variant |
 | `HANDOFF_TOP_SIGNOFF`, `HANDOFF_SLICE_SIGNOFF` | `build/signoff/almond_wcd`, `build/signoff/wcd_slice` | the sign-off runs that give parasitics and IR results |
 | `HANDOFF_TOP_IR`, `HANDOFF_SLICE_IR` | `ir` in the sign-off run | a run of the `ir` check alone |
@@ -123,25 +127,41 @@ bumps, power, clocks, scan and BIST.
   all at the peer port registers in the die's south-west corner. Their clock
   is retapped from an earlier net of the tree through repeaters, and that chain
   came about 100 ps (fast) slower once routed than the tree stage estimated.
-  The scripted ECO (`make top-eco`, with the reroute now taking the edited
-  cells' neighbours too) puts delay cells on the hold endpoints and repairs
-  setup and slew; it was started on this database and its result is not yet
-  signed off.
-- Top slew: 3 data pins over 320 ps at SS (349 ps worst), for the same ECO.
+- Top slew: 3 data pins over 320 ps at SS (349 ps worst).
+- The scripted ECO that should carry these (`make top-eco`, commit 82fa6e5)
+  has not yet given a database that sign-off has read. Its edits are now few
+  (85 delay cells, 75 slew and 3 setup edits in the first round). In a new
+  session the detailed router read the tree's clock pins beside the rails as
+  breaking the tree's double-spacing rule (1,696 markers on the untouched
+  final database) and stalled on them. With that rule taken off the clock
+  nets, the third try routed to 0 markers in 18 minutes, but an HB1 delay cell
+  that `repair_design` had used as a repeater took setup to -39.7 ps. The
+  fourth try, with the delay cells freed for the hold step alone and two
+  rounds, was running at this commit. The run record "almond_wcd ECO on the
+  routed top" gives the tries and their figures.
 - Hold cells: 7,615 remain, most on scan links and between gated groups. The
   tree builder branches at the root and balances below the branch, so the 5%
   derates apply to almost all of the latency. A common delayed trunk ahead of
   the top's branches is the remedy (the design review's clock tree section).
-- Mutant survivors 1, 12 and 97 are not caught; doc/verification.rst argues
-  why each is unseen at the ports or changes only timing that the
-  specification leaves free.
+- Mutant survivors 1, 12 and 97 are still survivors for sign-off, whose bench
+  cannot look inside the design. `make formal` proves mutant 1 changes no
+  output of `wcd_resync` (given a rule of `wcd_peer_rx` that another job
+  proves), and two jobs check the documented rules that mutants 12 and 97
+  break, each failing on its mutant (`make formal-mutants`).
 - Duplicated code: the ECO's reroute and hold loop are still repeated between
-  flow/almond_wcd/eco.tcl and flow/wcd_slice/eco.tcl, and the port register
-  search between flow/almond_wcd/clock_tools.tcl and
-  scripts/design_figures.tcl. Moving either changes a flow stage's input and
-  reruns it, so they wait for the next full run.
+  flow/almond_wcd/eco.tcl and flow/wcd_slice/eco.tcl, the port register
+  search between flow/almond_wcd/clock_tools.tcl, scripts/design_figures.tcl
+  and scripts/clock_report.tcl, and the driver search in four procedures.
+  Moving them changes the input of the top's tree, ECO and slice ECO stages and
+  reruns them, so they wait for the next full run.
 - Release: no clean-checkout `make signoff` and `make handoff` run has been
-  made yet.
+  made yet. A clean checkout of commit b80cf6f rebuilt the slice from RTL to
+  its final stage with the same synthesized, placed and tree netlists, the same
+  final netlist and the same routed wire length and via count as the build
+  that sign-off read (stopped in the slice's ECO after 2 h 9 min). The slice's
+  flow took 78 min to its final report and its ECO more than 52 min, the top's
+  flow about 2 h 40 min and its ECO round about 1 h 40 min, so the whole
+  release run with both sign-off runs takes longer than 7 hours on 8 threads.
 - The top's own logic is well over its cell estimate, most of it in the commit
   table.
 
