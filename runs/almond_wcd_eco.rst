@@ -126,30 +126,43 @@ s in all, and the ECO stage, its report and the GDS merge completed.
 Setup then read -39.7 ps, as in try 1, so its cause was not the clock nets.
 The worst path runs from ``u_peer_rx.u_crc.out_body[93]`` into
 ``u_peer_rx.flit_equal`` through ``wire18188``, a repeater that
-``repair_design`` had put on a long net. It is an HB1xp67 delay cell, because
-the stage had freed the HB cells before ``repair_design`` and not only for the
-hold step:
+``repair_design`` had put on a long net. It is an HB1xp67 delay cell. The stage
+reads the database and the Liberty files itself and never applies the
+platform's dont-use list (``DONT_USE_CELLS``), which the flow's own stage
+scripts set with ``set_dont_use``. Every cell with ``xp`` or ``x1p`` in its name,
+the HB cells among them, was therefore free to ``repair_design``:
 
 .. code-block:: text
 
    Fanout  Cap    Slew    Delay    Time
      1    19.07  367.89  159.25 1367.08 ^ wire18188/Y (HB1xp67_ASAP7_75t_L)
 
-The stage now frees the HB cells around the hold step alone (try 4). Try 3's
-database was not signed off, since its setup and slew misses were known.
+Commit 82fa6e5 bars the HB cells again after the hold step (try 4), which
+covers only the second round. The dont-use list itself is still not applied
+in the ECO session, so the first round of try 4 repeated try 3's edits and
+figures exactly. Try 3's database was not signed off, since its setup and slew
+misses were known.
 
 Try 4
 =====
 
-Try 4 frees the HB cells for the hold step alone and runs up to two rounds,
-since a round now routes in about 20 minutes. It was still running when this
-record was written. Its result, and the sign-off run on it, are not part of
-this record.
+Try 4 runs up to two rounds, since a round now routes in about 20 minutes.
+Its first round gave the same 162 edits, the same router markers (5,333 to 0)
+and the same extracted slack as try 3 (setup -39.7 ps, hold -7.4 ps). The
+second round, with the HB cells barred, found 118 slew misses at the 20%
+margin, resized 57 cells and added 55
+buffers, resized 1 cell for setup and put delay cells on 14 hold nets, and
+rerouted 498 nets (3,938 markers after the first pass). It was still routing
+when this record was written, so its result and a sign-off run on it are not
+part of this record.
 
 What was not checked
 ====================
 
 * No sign-off run has read an ECO database yet.
+* The ECO session does not apply the platform's dont-use list, so its repairs
+  may pick any cell of the libraries it reads, the ``xp`` and ``x1p`` cells
+  included. ``flow/wcd_slice/eco.tcl`` reads its database the same way.
 * The markers of the untouched database were counted by the router alone. No
   drc run of sign-off covered the windows where they lie.
 * The hold selection sorts each net's endpoints by their handles, whose order

@@ -135,10 +135,11 @@ bumps, power, clocks, scan and BIST.
   breaking the tree's double-spacing rule (1,696 markers on the untouched
   final database) and stalled on them. With that rule taken off the clock
   nets, the third try routed to 0 markers in 18 minutes, but an HB1 delay cell
-  that `repair_design` had used as a repeater took setup to -39.7 ps. The
-  fourth try, with the delay cells freed for the hold step alone and two
-  rounds, was running at this commit. The run record "almond_wcd ECO on the
-  routed top" gives the tries and their figures.
+  that `repair_design` had used as a repeater took setup to -39.7 ps. The ECO
+  session never applies the platform's dont-use list, which is the cause
+  still to mend. The fourth try (two rounds, HB cells barred in the second)
+  was in its second round's routing at this commit. The run record
+  "almond_wcd ECO on the routed top" gives the tries and their figures.
 - Hold cells: 7,615 remain, most on scan links and between gated groups. The
   tree builder branches at the root and balances below the branch, so the 5%
   derates apply to almost all of the latency. A common delayed trunk ahead of
