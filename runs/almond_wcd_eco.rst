@@ -152,9 +152,18 @@ and the same extracted slack as try 3 (setup -39.7 ps, hold -7.4 ps). The
 second round, with the HB cells barred, found 118 slew misses at the 20%
 margin, resized 57 cells and added 55
 buffers, resized 1 cell for setup and put delay cells on 14 hold nets, and
-rerouted 498 nets (3,938 markers after the first pass). It was still routing
-when this record was written, so its result and a sign-off run on it are not
-part of this record.
+rerouted 498 nets (3,938 markers after the first pass). The router reached 0
+markers in its fourth pass, and the stage's own extraction then read:
+
+.. code-block:: text
+
+   eco: after 6_eco_2
+   worst slack max 11.30
+   worst slack min 1.20
+
+These are the ECO session's figures at SS, TT and FF with its own extraction,
+not sign-off's. No sign-off run has read this database, and its slew was not
+read.
 
 What was not checked
 ====================

@@ -163,11 +163,11 @@ macro is an estimate. A dash means the stage was not reached.
      - 758.16 x 379.08 um, notch 379.08 x 189.54 um
    * - :doc:`almond_wcd_eco`
      - 82fa6e5 (ECO stage on the fe30483 top)
-     - ECO, tries 1 to 3 (try 4 running)
-     - -39.7 after try 3 (extracted, ECO's own reading)
-     - -79.0 (try 3)
-     - -7.4 after try 3 (extracted)
+     - ECO, tries 1 to 4 (not signed off)
+     - +11.3 after try 4 (ECO's own extraction; -39.7 after try 3)
      - \-
-     - 0 router markers after try 3 (1,753 after try 1)
+     - +1.2 after try 4 (ECO's own extraction, three corners)
+     - \-
+     - 0 router markers after tries 3 and 4 (1,753 after try 1)
      - 40,204 + 162 edited
      - unchanged

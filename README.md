@@ -138,7 +138,9 @@ bumps, power, clocks, scan and BIST.
   that `repair_design` had used as a repeater took setup to -39.7 ps. The ECO
   session never applies the platform's dont-use list, which is the cause
   still to mend. The fourth try (two rounds, HB cells barred in the second)
-  was in its second round's routing at this commit. The run record
+  routed both rounds to 0 markers, and its own extraction then read setup
+  +11.3 ps and hold +1.2 ps at the three corners. No sign-off run has read that
+  database yet. The run record
   "almond_wcd ECO on the routed top" gives the tries and their figures.
 - Hold cells: 7,615 remain, most on scan links and between gated groups. The
   tree builder branches at the root and balances below the branch, so the 5%
