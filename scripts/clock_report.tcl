@@ -259,39 +259,11 @@ proc arrival_of {pin} {
 }
 
 # Collect the registers that reach a port through combinational logic alone
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set skip {core_clk mgmt_clk scan_en core_rst_n mgmt_rst_n}
-  set found {}
-  foreach bterm [$block getBTerms] {
-    set port [regsub {\[\d+\]$} [$bterm getName] ""]
-    if {$port in $skip || [$bterm getSigType] ne "SIGNAL"} continue
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set pending [list [$bterm getNet]]
-    set seen {}
-    while {[llength $pending]} {
-      set net [lindex $pending end]
-      set pending [lrange $pending 0 end-1]
-      if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
-      dict set seen [$net getId] 1
-      foreach iterm [$net getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-        if {[$master isSequential]} {
-          dict set found [$inst getName] $port
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} { lappend pending [$other getNet] }
-        }
-      }
-    }
-  }
-  return $found
-}
-set port_registers [port_registers]
+# Each register is classed by the last port found to reach it.
+source $root/flow/common/port_registers.tcl
+set port_registers [dict map {name ports} [port_registers {core_clk mgmt_clk scan_en core_rst_n mgmt_rst_n}] {
+  regsub {\[\d+\]$} [lindex $ports end] ""
+}]
 
 proc interface_of {port} {
   foreach {pattern name} {host_* host peer_* peer reg_* register scan_* scan} {

@@ -1,6 +1,7 @@
 # Design figures of one level
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/common/port_registers.tcl
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set level $::env(FIGURES_LEVEL)
 set odb_file $::env(FIGURES_ODB)
@@ -150,42 +151,6 @@ proc kind {inst} {
   return logic
 }
 
-# Collect registers that reach a port through combinational logic alone
-proc port_registers {bterm} {
-  set found {}
-  set pending [list [$bterm getNet]]
-  set seen {}
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set kind [kind $inst]
-      if {$input && [$iterm isInputSignal]} {
-        if {$kind eq "register"} {
-          dict set found [$inst getName] $inst
-        } elseif {$kind eq "logic"} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} { lappend pending [$output getNet] }
-          }
-        }
-      } elseif {!$input && [$iterm isOutputSignal]} {
-        if {$kind eq "register"} {
-          dict set found [$inst getName] $inst
-        } elseif {$kind eq "logic"} {
-          foreach source [$inst getITerms] {
-            if {[$source isInputSignal]} { lappend pending [$source getNet] }
-          }
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
 # Return a register's clock and its clock arrival in ps, midway between the early
 # and the late path so that the OCV derates cancel
 proc clock_arrival {inst} {
@@ -218,18 +183,15 @@ foreach inst [$block getInsts] {
 # Measure the port registers against that mean, at the slow corner.
 # The port budgets count from the mean arrival of all registers on the clock, so the
 # port registers are judged against it and not against their own mean.
+# A register reached from several ports is listed under the last of them.
 set skip {core_clk mgmt_clk scan_en core_rst_n mgmt_rst_n rst_n}
 set arrivals {}
 set ports {}
-foreach bterm [$block getBTerms] {
-  set port [regsub {\[\d+\]$} [$bterm getName] ""]
-  if {$port in $skip || [$bterm getSigType] ne "SIGNAL"} continue
-  foreach inst [port_registers $bterm] {
-    set found [clock_arrival $inst]
-    if {[llength $found]} {
-      dict set arrivals [lindex $found 0] [$inst getName] [lindex $found 1]
-      dict set ports [$inst getName] [$bterm getName]
-    }
+foreach {name reached} [port_registers $skip] {
+  set found [clock_arrival [$block findInst $name]]
+  if {[llength $found]} {
+    dict set arrivals [lindex $found 0] $name [lindex $found 1]
+    dict set ports $name [lindex $reached end]
   }
 }
 # Report the port register skew

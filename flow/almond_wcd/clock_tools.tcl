@@ -1,8 +1,22 @@
 # Almond-WCD top clock tools
 
+source [file join [file dirname [info script]] .. common port_registers.tcl]
+
 proc point_of {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Return the output pin that drives a net, or "" if none does
+# On a net with several drivers the first output pin is returned, or the last
+# one if which is last.
+proc driver_of {net {which first}} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+  }
+  if {![llength $drivers]} { return "" }
+  return [lindex $drivers [expr {$which eq "last" ? "end" : 0}]]
 }
 
 # Return points every hop um along a Manhattan path, ends included
@@ -49,39 +63,10 @@ proc drive_through {loads points cell prefix} {
   return $loads
 }
 
-# Collect the registers that reach a signal port through combinational logic alone
-# Clock, reset and scan enable ports are left out, and slices and clock gates
-# end the search.
+# Collect the top's port registers by name
+# Clock, reset and scan enable ports are left out.
 proc port_register_names {} {
-  set block [ord::get_db_block]
-  set skip {core_clk mgmt_clk scan_en core_rst_n mgmt_rst_n}
-  set found {}
-  foreach bterm [$block getBTerms] {
-    if {[regsub {\[\d+\]$} [$bterm getName] ""] in $skip || [$bterm getSigType] ne "SIGNAL"} continue
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set pending [list [$bterm getNet]]
-    set seen {}
-    while {[llength $pending]} {
-      set net [lindex $pending end]
-      set pending [lrange $pending 0 end-1]
-      if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
-      dict set seen [$net getId] 1
-      foreach iterm [$net getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-        if {[$master isSequential]} {
-          dict lappend found [$inst getName] [$bterm getName]
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} { lappend pending [$other getNet] }
-        }
-      }
-    }
-  }
-  return $found
+  return [port_registers {core_clk mgmt_clk scan_en core_rst_n mgmt_rst_n}]
 }
 
 # Return the clock gate above a register's clock pin, or its leaf buffer if it has none
@@ -90,10 +75,7 @@ proc clock_group_pin {iterm} {
   set net [$iterm getNet]
   set first ""
   while {1} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
+    set driver [driver_of $net last]
     if {$driver eq ""} { return $first }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]

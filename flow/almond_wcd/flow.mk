@@ -28,6 +28,8 @@ TOP_CONFIG = $(TOP_FLOW_DIR)/config.mk
 TOP_SLICE_VIEWS = $(SLICE_VIEWS)/wcd_slice.lef $(SLICE_VIEWS)/wcd_slice_slow.lib $(SLICE_VIEWS)/wcd_slice_fast.lib
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,outline.tcl footprint.tcl macro_place.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl
+# clock_tools.tcl sources the port register search
+TOP_CLOCK_TOOLS = $(TOP_FLOW_DIR)/clock_tools.tcl $(TOP_ROOT)/flow/common/port_registers.tcl
 
 # Run the ORFS steps in $(3) only when the content of the files in $(2), or
 # the command, differs from the last successful run of stage $(1), or when its
@@ -67,7 +69,7 @@ top-groute: top-place
 	$(call top_stage,groute,$(TOP_STAMPS)/place $(TOP_FLOW_DIR)/groute_trial.tcl,run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/groute_trial.tcl,3_groute.odb)
 
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_STAMPS)/place $(addprefix $(TOP_FLOW_DIR)/,pre_cts.tcl post_cts.tcl clock_tools.tcl),do-cts,4_cts.odb)
+	$(call top_stage,cts,$(TOP_STAMPS)/place $(addprefix $(TOP_FLOW_DIR)/,pre_cts.tcl post_cts.tcl) $(TOP_CLOCK_TOOLS),do-cts,4_cts.odb)
 
 top-route: top-cts
 	$(call top_stage,route,$(TOP_STAMPS)/cts,do-route,5_route.odb)
@@ -87,4 +89,4 @@ TOP_ECO_RUN = FLOW_VARIANT=$(TOP_ECO_VARIANT) TOP_ECO_SOURCE=$(TOP_RESULTS) RUN_
 
 .PHONY: top-eco
 top-eco: top-final
-	$(call top_stage,eco,$(TOP_STAMPS)/final $(SLICE_VIEWS)/wcd_slice_typical.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/clock_tools.tcl $(TOP_ROOT)/constraints/almond_wcd.sdc,$(TOP_ECO_RUN),../$(TOP_ECO_VARIANT)/6_final.gds)
+	$(call top_stage,eco,$(TOP_STAMPS)/final $(SLICE_VIEWS)/wcd_slice_typical.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_ROOT)/flow/common/eco_tools.tcl $(TOP_CLOCK_TOOLS) $(TOP_ROOT)/constraints/almond_wcd.sdc,$(TOP_ECO_RUN),../$(TOP_ECO_VARIANT)/6_final.gds)

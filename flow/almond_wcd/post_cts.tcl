@@ -49,11 +49,10 @@ set ::fast_rate 0.33
 
 proc remove_unloaded_buffers {net} {
   while {$net ne "NULL"} {
-    set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { return }
-      if {[$iterm isOutputSignal]} { set driver $iterm }
     }
+    set driver [driver_of $net last]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return }
     set inst [$driver getInst]
     set input [[$inst findITerm A] getNet]
@@ -70,10 +69,7 @@ proc retap {inst_name term_name below target} {
   lassign [point_of $iterm] pin_x pin_y
   set net [$iterm getNet]
   while {1} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
+    set driver [driver_of $net last]
     if {$driver eq ""} { return "" }
     set driver_inst [$driver getInst]
     lassign [point_of $driver] x y

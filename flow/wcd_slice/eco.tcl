@@ -1,6 +1,7 @@
 # Directory slice ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common eco_tools.tcl]
 set source_dir $::env(SLICE_ECO_SOURCE)
 
 # Load the routed slice
@@ -8,96 +9,29 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $source_dir/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Bar the platform's cells here as the flow's own stages do
+# The edits below name their cells, so the list guards against a later repair
+# command picking a barred cell.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Read the routed parasitics at every corner
 # Read once, the extracted parasitics serve the slow corner alone, and fast-corner
 # hold then reads several ps away from sign-off's.
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $source_dir/6_final.spef
-}
+read_parasitics $source_dir/6_final.spef $::env(CORNERS)
 
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 source $::env(SLICE_SDC_FILE)
 
 # Free the delay cells
-# The platform bars every cell with xp in its name, the HB delay cells among them.
+# The platform's list bars every cell with xp in its name, the HB delay cells
+# among them.
 unset_dont_use [get_lib_cells */HB*]
 
 puts "eco: before the edits"
 report_worst_slack -max
 report_worst_slack -min
-
-proc centroid {pins} {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $pins]
-  return [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-}
-
-proc fast_hold_slack {pins} {
-  set worst 1e9
-  foreach pin $pins {
-    foreach path [find_timing_paths -path_delay min -scenes fast -to $pin] {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-  }
-  return $worst
-}
-
-# Legalize the edited cells and reroute their nets
-# Every other cell is locked, so only new and moved cells move. The wires of each
-# net whose pins changed are removed, and global and detailed routing redo them.
-proc reroute {edited nets} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $edited $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  foreach inst $edited {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  set nets [lsort -unique $nets]
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [llength $edited] cells placed, [llength $nets] nets to reroute"
-  global_route -end_incremental
-
-  set route_args {}
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$route_args
-  if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-  }
-}
 
 # Remove the filler cells
 remove_fillers
@@ -129,7 +63,7 @@ dict for {net sinks} $slow_sinks {
   set leaf_buffer [[sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]] getInst]
   set input_net [[$leaf_buffer findITerm A] getNet]
   set loads [get_pins -of_objects $net -filter "direction==input"]
-  lassign [centroid $sinks] x y
+  lassign [centroid $sinks 1] x y
   if {[llength $loads] == [llength $sinks]} {
     $leaf_buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     lappend edited $leaf_buffer
@@ -151,15 +85,7 @@ reroute $edited $changed_nets
 
 # Extract the rerouted slice
 # Hold is repaired on the tree as it now stands, read at every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_eco_clock.spef
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_clock.spef
-}
-puts "eco: after the clock edits"
-report_worst_slack -max
-report_worst_slack -min
+extract 6_eco_clock $::env(CORNERS) "the clock edits"
 
 # Put delay cells ahead of the hold endpoints under the margin
 # Flat timing at the top reads hold inside the slice 4 to 6 ps worse, so every
@@ -173,43 +99,7 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 global_route -start_incremental
 set edited {}
 set changed_nets {}
-for {set round 1} {$round <= 3} {incr round} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $hold_target] {
-    set pin [get_property $path endpoint]
-    if {[$pin is_top_level_port]} continue
-    dict lappend endpoints [get_nets -of_objects $pin] [list $pin [get_property $path slack]]
-  }
-  set selected {}
-  dict for {net entries} $endpoints {
-    if {[tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]] < $hold_select} {
-      dict set selected $net [lmap entry $entries {lindex $entry 0}]
-    }
-  }
-  puts "eco: hold round $round, [dict size $selected] nets with endpoints under $hold_select ps"
-  if {![dict size $selected]} break
-
-  dict for {net pins} $selected {
-    lappend changed_nets [sta::sta_to_db_net $net]
-    for {set stage 0} {$stage < 3} {incr stage} {
-      set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pins \
-        -location [centroid $pins] -buffer_name hold_eco -net_name net_hold_eco]
-      set inst [sta::sta_to_db_inst $buffer]
-      lappend edited $inst
-      foreach cell $delay_cells {
-        if {[[$inst getMaster] getName] ne $cell} {
-          replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
-        }
-        set slack [fast_hold_slack $pins]
-        if {$slack >= $hold_target} break
-      }
-      puts [format "eco: %s %s before %d loads of %s, %.1f ps" [$inst getName] \
-        [[$inst getMaster] getName] [llength $pins] [get_full_name $net] $slack]
-      if {$slack >= $hold_target} break
-    }
-  }
-}
+repair_hold edited changed_nets $hold_select $hold_target $delay_cells -scenes fast -snap 1
 reroute $edited $changed_nets
 
 # Fill and connect the supplies

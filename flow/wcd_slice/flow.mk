@@ -77,7 +77,7 @@ slice-gds: slice-final
 SLICE_ECO_VARIANT = eco
 SLICE_ECO_CORES ?= 4
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/wcd_slice/$(SLICE_ECO_VARIANT)
-SLICE_ECO_INPUTS = $(SLICE_DIR)/config.mk $(SLICE_DIR)/eco.tcl constraints/wcd_slice.sdc
+SLICE_ECO_INPUTS = $(SLICE_DIR)/config.mk $(SLICE_DIR)/eco.tcl flow/common/eco_tools.tcl constraints/wcd_slice.sdc
 SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) NUM_CORES=$(SLICE_ECO_CORES)
 SLICE_ECO_RUN = FLOW_VARIANT=$(SLICE_ECO_VARIANT) NUM_CORES=$(SLICE_ECO_CORES) \
   SLICE_ECO_SOURCE=$(abspath $(SLICE_RESULTS)) RUN_LOG_NAME_STEM=6_eco \

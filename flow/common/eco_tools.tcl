@@ -1,0 +1,293 @@
+# ECO routing and hold tools
+
+# Read routed parasitics at each corner
+# Read once, they serve the slow corner alone.
+proc read_parasitics {spef corners} {
+  foreach corner $corners {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+# Extract the rerouted design and read it at each corner
+proc extract {name corners label} {
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/$name.spef
+  read_parasitics $::env(OBJECTS_DIR)/$name.spef $corners
+  puts "eco: after $label"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# Return the mean location of the pins in um
+# With snap set, the mean is taken in database units and rounded down to the grid.
+proc centroid {pins {snap 0}} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$snap} {
+      set x [ord::dbu_to_microns $x]
+      set y [ord::dbu_to_microns $y]
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  if {$snap} {
+    return [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Return the worst slack of paths to the pins
+# The arguments (-path_delay, -scenes) go to find_timing_paths.
+proc pin_slack {pins args} {
+  set worst 1e9
+  foreach pin $pins {
+    foreach path [find_timing_paths {*}$args -to $pin] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# Put delay cells ahead of the hold endpoints under select ps
+# One cell serves the endpoints of a net below target ps, placed at their
+# centroid. It grows through delay_cells until they read target ps, and up to two
+# more stages follow if the largest is not enough. With -setup_floor, a cell that
+# takes the endpoints' setup slack under the floor is taken back one size, and no
+# stage is added within 20 ps of the floor. -scenes limits hold to those scenes,
+# -unique_pins sorts each net's endpoints by name and drops repeats, so that the
+# order does not follow the handles' addresses, and -snap goes to centroid. New cells and their nets are added to the caller's two lists.
+proc repair_hold {edited_list nets_list select target delay_cells args} {
+  upvar 1 $edited_list edited $nets_list changed_nets
+  set options [dict merge {-scenes {} -setup_floor {} -unique_pins 0 -snap 0} $args]
+  set hold_args {-path_delay min}
+  if {[llength [dict get $options -scenes]]} {
+    lappend hold_args -scenes [dict get $options -scenes]
+  }
+  set floor [dict get $options -setup_floor]
+  for {set round 1} {$round <= 3} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths {*}$hold_args -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $target] {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} continue
+      dict lappend endpoints [get_nets -of_objects $pin] [list $pin [get_property $path slack]]
+    }
+    set selected {}
+    dict for {net entries} $endpoints {
+      if {[tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]] < $select} {
+        set pins [lmap entry $entries {lindex $entry 0}]
+        if {[dict get $options -unique_pins]} {
+          set by_name {}
+          foreach pin $pins {
+            dict set by_name [get_full_name $pin] $pin
+          }
+          set pins [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
+        }
+        dict set selected $net $pins
+      }
+    }
+    puts "eco: hold round $round, [dict size $selected] nets with endpoints under $select ps"
+    if {![dict size $selected]} break
+
+    dict for {net pins} $selected {
+      lappend changed_nets [sta::sta_to_db_net $net]
+      for {set stage 0} {$stage < 3} {incr stage} {
+        set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pins \
+          -location [centroid $pins [dict get $options -snap]] -buffer_name hold_eco -net_name net_hold_eco]
+        set inst [sta::sta_to_db_inst $buffer]
+        lappend edited $inst
+        set previous ""
+        foreach cell $delay_cells {
+          if {[[$inst getMaster] getName] ne $cell} {
+            replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+          }
+          if {$floor ne ""} {
+            set setup [pin_slack $pins -path_delay max]
+            if {$setup < $floor && $previous ne ""} {
+              replace_cell $buffer [lindex [get_lib_cells */$previous] 0]
+              set setup [pin_slack $pins -path_delay max]
+              set slack [pin_slack $pins {*}$hold_args]
+              break
+            }
+          }
+          set slack [pin_slack $pins {*}$hold_args]
+          if {$slack >= $target || ($floor ne "" && $setup < $floor)} break
+          set previous $cell
+        }
+        if {$floor eq ""} {
+          puts [format "eco: %s %s before %d loads of %s, %.1f ps" [$inst getName] \
+            [[$inst getMaster] getName] [llength $pins] [get_full_name $net] $slack]
+          if {$slack >= $target} break
+        } else {
+          puts [format "eco: %s %s before %d loads of %s, hold %.1f ps, setup %.1f ps" [$inst getName] \
+            [[$inst getMaster] getName] [llength $pins] [get_full_name $net] $slack $setup]
+          if {$slack >= $target || $setup < $floor + 20.0} break
+        }
+      }
+    }
+  }
+}
+
+# Return the signal nets of the cells beside the given ones
+# A neighbour lies within x_margin um in the same row or in an abutting row
+# (the rows touch, so a margin of 0 in y takes them). A margin of 1 um in both
+# directions reached eight rows and 17,186 nets for 839 cells at the top, and the
+# router then redid nearly the whole top. Clock nets are left out: rerouted under
+# the tree's double-spacing rule, the leaf nets of neighbours gave 1,641 spacing
+# markers against the rails on M1 and M2 that no later iteration removed.
+proc neighbour_nets {cells x_margin y_margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pad_x [expr {int($x_margin * $dbu)}]
+  set pad_y [expr {int($y_margin * $dbu)}]
+  set bin [expr {10 * $dbu}]
+  set bins {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend bins "$bx $by" $inst
+      }
+    }
+  }
+  set nets {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $pad_x}]
+    set y0 [expr {[$box yMin] - $pad_y}]
+    set x1 [expr {[$box xMax] + $pad_x}]
+    set y1 [expr {[$box yMax] + $pad_y}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins "$bx $by"]} continue
+        foreach other [dict get $bins "$bx $by"] {
+          if {[[$other getMaster] isBlock]} continue
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+              lappend nets $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Run the detailed router, and on a pin without access point redo its neighbours
+# DRT-1231 names a pin of an untouched cell beside an edited one that the router
+# could not reach while the cell's old wires stood. The wires of every net within
+# 1 um of that cell are removed and the router runs again, three times at most.
+proc detailed_route_retry {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set log $::env(LOG_DIR)/6_eco_droute_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {log_cmd detailed_route {*}$args} message]
+    utl::teeFileEnd
+    if {!$failed} return
+    set in [open $log r]
+    set text [read $in]
+    close $in
+    set cells {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set name [regsub {/[^/]+$} $pin ""]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst ne "NULL"} {
+        lappend cells $inst
+      }
+    }
+    if {$attempt >= 3 || ![llength $cells]} {
+      error "eco: detailed routing failed on attempt $attempt: $message"
+    }
+    set nets [neighbour_nets [lsort -unique $cells] 1.0 1.0]
+    destroy_wires $nets
+    puts "eco: DRT-1231 on [llength $cells] cells, attempt [expr {$attempt + 1}] with [llength $nets] more nets rerouted"
+  }
+}
+
+# Legalize the edited cells and reroute their nets
+# Every other cell is locked, so only new and resized cells move. The wires of each
+# net whose pins changed are removed, and global and detailed routing redo them.
+# -max_displacement goes to the legalizer, -neighbours {x y} adds the nets of the
+# cells within those margins of an edited one, and -retry 1 reroutes after DRT-1231.
+proc reroute {edited nets args} {
+  set options [dict merge {-max_displacement {} -neighbours {} -retry 0} $args]
+  set block [ord::get_db_block]
+  set moving {}
+  foreach inst $edited {
+    dict set moving $inst 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength [dict get $options -max_displacement]]} {
+    detailed_placement -max_displacement [dict get $options -max_displacement]
+  } else {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach inst $edited {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  if {[llength [dict get $options -neighbours]]} {
+    foreach net [neighbour_nets $edited {*}[dict get $options -neighbours]] {
+      lappend nets $net
+    }
+  }
+  set nets [lsort -unique $nets]
+  destroy_wires $nets
+  puts "eco: [llength $edited] cells placed, [llength $nets] nets to reroute"
+  global_route -end_incremental
+
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$route_args]
+  if {[dict get $options -retry]} {
+    detailed_route_retry {*}$route_args
+  } else {
+    log_cmd detailed_route {*}$route_args
+  }
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+}
