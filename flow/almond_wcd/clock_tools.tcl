@@ -1,22 +1,11 @@
 # Almond-WCD top clock tools
 
 source [file join [file dirname [info script]] .. common port_registers.tcl]
+source [file join [file dirname [info script]] .. common net_tools.tcl]
 
 proc point_of {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
-# Return the output pin that drives a net, or "" if none does
-# On a net with several drivers the first output pin is returned, or the last
-# one if which is last.
-proc driver_of {net {which first}} {
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
-  }
-  if {![llength $drivers]} { return "" }
-  return [lindex $drivers [expr {$which eq "last" ? "end" : 0}]]
 }
 
 # Return points every hop um along a Manhattan path, ends included

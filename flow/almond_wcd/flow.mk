@@ -28,8 +28,9 @@ TOP_CONFIG = $(TOP_FLOW_DIR)/config.mk
 TOP_SLICE_VIEWS = $(SLICE_VIEWS)/wcd_slice.lef $(SLICE_VIEWS)/wcd_slice_slow.lib $(SLICE_VIEWS)/wcd_slice_fast.lib
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,outline.tcl footprint.tcl macro_place.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl
-# clock_tools.tcl sources the port register search
-TOP_CLOCK_TOOLS = $(TOP_FLOW_DIR)/clock_tools.tcl $(TOP_ROOT)/flow/common/port_registers.tcl
+# clock_tools.tcl sources the port register search and the driver search
+TOP_CLOCK_TOOLS = $(TOP_FLOW_DIR)/clock_tools.tcl $(TOP_ROOT)/flow/common/port_registers.tcl \
+  $(TOP_ROOT)/flow/common/net_tools.tcl
 
 # Run the ORFS steps in $(3) only when the content of the files in $(2), or
 # the command, differs from the last successful run of stage $(1), or when its
@@ -63,7 +64,7 @@ top-floorplan: top-synth
 	$(call top_stage,floorplan,$(TOP_STAMPS)/synth $(TOP_FLOORPLAN_HOOKS),do-floorplan,2_floorplan.odb)
 
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_STAMPS)/floorplan $(addprefix $(TOP_FLOW_DIR)/,port_place.tcl scan_stitch.tcl),do-place,3_place.odb)
+	$(call top_stage,place,$(TOP_STAMPS)/floorplan $(addprefix $(TOP_FLOW_DIR)/,port_place.tcl scan_stitch.tcl) $(TOP_ROOT)/flow/common/net_tools.tcl,do-place,3_place.odb)
 
 top-groute: top-place
 	$(call top_stage,groute,$(TOP_STAMPS)/place $(TOP_FLOW_DIR)/groute_trial.tcl,run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/groute_trial.tcl,3_groute.odb)

@@ -3,6 +3,7 @@
 # The top's own scan flops form four chains: scan_in[32] to [34] on core_clk,
 # split into strips from west to east, and scan_in[35] on mgmt_clk. The slice
 # chains already run from their ports through the RTL.
+source [file join [file dirname [info script]] .. common net_tools.tcl]
 set block [ord::get_db_block]
 set core_chains {32 33 34}
 set mgmt_chain 35
@@ -14,10 +15,7 @@ proc clock_port {iterm} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
+    set driver [driver_of $net last]
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
@@ -78,10 +76,7 @@ proc output_sink {bterm} {
   while {1} {
     set net [$sink getNet]
     if {$net eq "NULL"} { return $sink }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
+    set driver [driver_of $net last]
     if {$driver eq ""} { error "scan_stitch: [$bterm getName] has no driver" }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]

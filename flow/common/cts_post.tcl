@@ -1,5 +1,6 @@
 # Clock tree completion
 
+source [file join [file dirname [info script]] net_tools.tcl]
 set block [ord::get_db_block]
 
 # Find the nets of a tree that drive registers, below its buffers
@@ -29,15 +30,6 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getAvgXY]
-    }
-  }
-  return {}
-}
-
 # Hang each macro clock pin on the nearest leaf of its own tree
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -46,7 +38,7 @@ foreach entry $::macro_clock_pins {
   set best ""
   set best_distance 1e18
   foreach leaf [leaf_nets [$block findNet $net_name]] {
-    lassign [driver_location $leaf] found x y
+    lassign [[driver_of $leaf] getAvgXY] found x y
     if {!$found} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {

@@ -5,6 +5,7 @@
 # back up the east half, so that both its ends lie near the north pin edge.
 # Every flop keeps its chain and position as properties in the database, for the
 # reordering after the clock tree and for the shift test.
+source [file join [file dirname [info script]] net_tools.tcl]
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set band 4.0
@@ -66,12 +67,7 @@ proc release_tie {bterm} {
     if {$net eq "NULL"} {
       return $sink
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [driver_of $net last]
     if {$driver eq ""} {
       error "scan_stitch: [$bterm getName] has no driver"
     }

@@ -25,9 +25,10 @@ SLICE_SYNTH_INPUTS = $(SLICE_RTL) $(SLICE_DIR)/config.mk $(SLICE_DIR)/sources.mk
 SLICE_FLOORPLAN_INPUTS = $(SLICE_DIR)/config.mk constraints/wcd_slice.sdc \
   $(SLICE_DIR)/macro_place.tcl $(SLICE_DIR)/pins.tcl $(SLICE_DIR)/tapcell.tcl \
   $(SLICE_DIR)/pdn.tcl flow/common/scan_swap.tcl
-SLICE_PLACE_INPUTS = $(SLICE_DIR)/config.mk flow/common/scan_stitch.tcl flow/common/supply_connect.tcl
+SLICE_PLACE_INPUTS = $(SLICE_DIR)/config.mk flow/common/scan_stitch.tcl flow/common/net_tools.tcl \
+  flow/common/supply_connect.tcl
 SLICE_CTS_INPUTS = $(SLICE_DIR)/config.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
-  flow/common/scan_reorder.tcl
+  flow/common/net_tools.tcl flow/common/scan_reorder.tcl
 SLICE_ROUTE_INPUTS = $(SLICE_DIR)/config.mk
 SLICE_FINAL_INPUTS = $(SLICE_DIR)/config.mk
 
