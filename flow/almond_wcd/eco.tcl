@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco_tools.tcl]
+set ::eco_dir [file dirname [file normalize [info script]]]
 set source_dir $::env(TOP_ECO_SOURCE)
 
 # Load the routed top at every corner that sign-off judges
@@ -102,6 +103,30 @@ dict for {net_name entry} $long_clock_nets {
   puts [format "eco: clock net %s at %.1f ps of slew, %d repeaters" $net_name $worst [llength $points]]
 }
 
+# Extract the rerouted top in a session of its own and read it at every corner
+# extract_parasitics rewrites every wire of the database in its session and drops
+# the router's patches, so the ECO writes the database of the round and
+# eco_extract.tcl extracts that copy. A database written after an extraction in
+# this session had no patch on any wire and failed sign-off's minimum-area rules.
+proc extract_apart {name} {
+  set odb $::env(OBJECTS_DIR)/$name.odb
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  write_db $odb
+  set ::env(ECO_EXTRACT_ODB) $odb
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  file delete $spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "eco: the extraction of $name wrote no SPEF"
+  }
+  file delete $odb
+  read_parasitics $spef $::env(CORNERS)
+  puts "eco: after $name"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Run a repair command and mark the cells that it added or resized as edited
 proc repair_and_mark {label args} {
   set block [ord::get_db_block]
@@ -170,7 +195,7 @@ for {set pass 1} {$pass <= $rounds} {incr pass} {
     -neighbours {0.5 0.0} -retry 1
   set ::edited {}
   set ::changed_nets {}
-  extract 6_eco_$pass $::env(CORNERS) 6_eco_$pass
+  extract_apart 6_eco_$pass
 }
 
 # Fill and connect the supplies

@@ -90,4 +90,4 @@ TOP_ECO_RUN = FLOW_VARIANT=$(TOP_ECO_VARIANT) TOP_ECO_SOURCE=$(TOP_RESULTS) RUN_
 
 .PHONY: top-eco
 top-eco: top-final
-	$(call top_stage,eco,$(TOP_STAMPS)/final $(SLICE_VIEWS)/wcd_slice_typical.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_ROOT)/flow/common/eco_tools.tcl $(TOP_CLOCK_TOOLS) $(TOP_ROOT)/constraints/almond_wcd.sdc,$(TOP_ECO_RUN),../$(TOP_ECO_VARIANT)/6_final.gds)
+	$(call top_stage,eco,$(TOP_STAMPS)/final $(SLICE_VIEWS)/wcd_slice_typical.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_extract.tcl $(TOP_ROOT)/flow/common/eco_tools.tcl $(TOP_CLOCK_TOOLS) $(TOP_ROOT)/constraints/almond_wcd.sdc,$(TOP_ECO_RUN),../$(TOP_ECO_VARIANT)/6_final.gds)
