@@ -77,20 +77,36 @@ foreach net [$block getNets] {
   }
 }
 
-# Take the tree's spacing rules off the clock nets
+# Relax the tree's spacing rules on M1 and M2
 # In a new session the detailed router reads the clock pins beside the rails as
-# breaking the tree's double-spacing rule: one pass over the untouched final
+# breaking the tree's double-spacing rules: one pass over the untouched final
 # database gave 1,696 markers, 601 on M1 and 1,095 on M2. No iteration can
-# remove them, so the router kept ripping up clock nets across region C. The
-# clock wires stay as routed, and new ones take the default rule.
+# remove them, so the router kept ripping up clock nets across region C. With
+# the rules taken off all 662 clock nets (the fourth try), rerouted signal nets
+# ran beside the clock wires at the default spacing: two nets of the peer port
+# registers' retap chain gained about 2 fF each, and the latest peer port
+# register 5.7 ps at SS, which took port skew over its limit. The rules now keep
+# double spacing from M3 up, where the clock wires run, and take the layers'
+# own spacing on M1 and M2, where the pins and the rails lie.
+set tech [[ord::get_db] getTech]
+set relaxed 0
+foreach rule [$block getNonDefaultRules] {
+  foreach layer_name {M1 M2} {
+    set layer [$tech findLayer $layer_name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      $layer_rule setSpacing [$layer getSpacing]
+      incr relaxed
+    }
+  }
+}
 set ndr_nets 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
     incr ndr_nets
   }
 }
-puts "eco: non-default rule taken off $ndr_nets nets"
+puts "eco: M1 and M2 spacing relaxed in $relaxed layer rules of [llength [$block getNonDefaultRules]] rules on $ndr_nets nets"
 
 global_route -start_incremental
 

@@ -85,9 +85,11 @@ top-final: top-route
 TOP_ECO_VARIANT = eco
 TOP_ECO_RUN = FLOW_VARIANT=$(TOP_ECO_VARIANT) TOP_ECO_SOURCE=$(TOP_RESULTS) RUN_LOG_NAME_STEM=6_eco \
   run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/eco.tcl \
+  && $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_skew \
+  run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/eco_skew.tcl \
   && $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report \
   && $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ADDITIONAL_GDS=$(SLICE_FINAL_GDS) GDS_ALLOW_EMPTY=fake.* do-gds
 
 .PHONY: top-eco
 top-eco: top-final
-	$(call top_stage,eco,$(TOP_STAMPS)/final $(SLICE_VIEWS)/wcd_slice_typical.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_extract.tcl $(TOP_ROOT)/flow/common/eco_tools.tcl $(TOP_CLOCK_TOOLS) $(TOP_ROOT)/constraints/almond_wcd.sdc,$(TOP_ECO_RUN),../$(TOP_ECO_VARIANT)/6_final.gds)
+	$(call top_stage,eco,$(TOP_STAMPS)/final $(SLICE_VIEWS)/wcd_slice_typical.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_extract.tcl $(TOP_FLOW_DIR)/eco_skew.tcl $(TOP_ROOT)/flow/common/eco_tools.tcl $(TOP_CLOCK_TOOLS) $(TOP_ROOT)/constraints/almond_wcd.sdc,$(TOP_ECO_RUN),../$(TOP_ECO_VARIANT)/6_final.gds)
