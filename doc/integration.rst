@@ -8,12 +8,18 @@ copies of the hardened slice ``wcd_slice``. The ports and registers are
 described in the document "Almond-WCD interface", and the protocol in
 "Almond-WCD specification".
 
-The slice is signed off. The top is not, and its open items (hold and setup,
-slew, port register skew at FF and IR drop) are listed with their figures in
-the README. Every figure below names the run that it comes from. The top's
-figures come from the run at commit 1588f2b (run record "almond_wcd routed, its
-ECO and its sign-off run") and the slice's from its sign-off run after the ECO,
-at commit bc1665f (run record "wcd_slice sign-off run after the ECO").
+Both levels pass sign-off: the slice on its database of commit bc1665f
+(sign-off run at commit 9ec07b1, signoff 1.6d) and the top on its ECO database
+(sign-off run at commit e6d346f, run record "almond_wcd ECO on the routed top").
+The release run from a clean checkout is not finished; the README says what is
+open. Every figure below names the run that it comes from. Most of the top's
+figures still come from the run at commit 1588f2b (run record "almond_wcd
+routed, its ECO and its sign-off run") and the slice's from its sign-off run
+after the ECO, at commit bc1665f (run record "wcd_slice sign-off run after the
+ECO"). At the top's final database, sign-off reads the port registers of
+``core_clk`` at SS from 21.3 ps before to 43.9 ps after the mean arrival of
+845.2 ps of all its registers (own design figures on the e6d346f database),
+and port skew passes at every corner.
 
 Hand-off views
 ==============
@@ -233,20 +239,23 @@ gives how far the block's own port registers stand from that mean.
 
 .. note::
 
-   The figures of this table come from the run at commit 1588f2b (top) and
-   the slice's sign-off run at commit bc1665f. They will be refreshed after
-   the next top run.
+   The top's rows come from ``scripts/clock_report.tcl`` on the top's final
+   ECO database with sign-off's parasitics of commit e6d346f, one corner a
+   session; the latency is the mean of early and late arrival over all
+   registers of the clock. For ``mgmt_clk`` at TT and FF the spread of all its
+   264 registers is given, which bounds that of its port registers. The slice's
+   rows come from its sign-off run at commit bc1665f.
 
 =====  ============  ======  ===============  ====================  ==========
 Level  Clock         Corner  Mean latency     Port registers from   Limit
                              (ps)             the mean (ps)         (ps)
 =====  ============  ======  ===============  ====================  ==========
-top    ``core_clk``  SS      712.0            37.1                  58.8
-top    ``core_clk``  TT      536.3            55.3                  58.8
-top    ``core_clk``  FF      434.7            66.2 (over)           58.8
-top    ``mgmt_clk``  SS      213.5            5.5                   500
-top    ``mgmt_clk``  TT      157.9            5.9                   500
-top    ``mgmt_clk``  FF      126.5            6.4                   500
+top    ``core_clk``  SS      845.2            43.9                  58.8
+top    ``core_clk``  TT      635.4            45.5                  58.8
+top    ``core_clk``  FF      514.9            48.2                  58.8
+top    ``mgmt_clk``  SS      202.3            15.9                  500
+top    ``mgmt_clk``  TT      152.1            13.6 (all registers)  500
+top    ``mgmt_clk``  FF      123.4            11.7 (all registers)  500
 slice  ``core_clk``  SS      299.9            53.9                  58.8
 slice  ``core_clk``  TT      223.3            46.6                  58.8
 slice  ``core_clk``  FF      179.8            42.6                  58.8

@@ -162,12 +162,22 @@ macro is an estimate. A dash means the stage was not reached.
      - 40,204 routed
      - 758.16 x 379.08 um, notch 379.08 x 189.54 um
    * - :doc:`almond_wcd_eco`
-     - 82fa6e5 (ECO stage on the fe30483 top)
-     - ECO, tries 1 to 4 (not signed off)
-     - +11.3 after try 4 (ECO's own extraction; -39.7 after try 3)
+     - e6d346f (ECO stage on the fe30483 top)
+     - ECO, tries 1 to 5 and the skew step; try 5 with the skew step signed off
+     - +8.8 at sign-off (try 5 with the skew step; -39.7 after try 3)
+     - 0
+     - +1.1 at FF, +5.8 at SS, +6.4 at TT (sign-off)
      - \-
-     - +1.2 after try 4 (ECO's own extraction, three corners)
+     - 0 router markers after tries 3 to 5 (1,753 after try 1)
+     - 40,204 + 160 and 26 edited, 14 swapped to SLVT
+     - unchanged
+   * - :doc:`clean_run_1f05607`
+     - 1f05607 (clean checkout, empty build folder)
+     - top global route (stopped in detailed routing)
      - \-
-     - 0 router markers after tries 3 and 4 (1,753 after try 1)
-     - 40,204 + 162 edited
+     - \-
+     - \-
+     - \-
+     - \-
+     - slice and top up to the tree: same results as the signed-off build
      - unchanged

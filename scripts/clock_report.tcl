@@ -1,6 +1,6 @@
 # Top clock tree report
 
-# Usage: CLOCK_CORNER=SS|FF|TT CLOCK_REPORT_DIR=folder openroad -no_init -threads 4 -exit scripts/clock_report.tcl
+# Usage: CLOCK_CORNER=SS|FF|TT CLOCK_REPORT_DIR=folder [CLOCK_ODB=database] openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 # One corner a session: with several loaded, the latencies of the corners mix.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set corner $::env(CLOCK_CORNER)
@@ -8,7 +8,10 @@ set role [dict get {SS slow TT typical FF fast} $corner]
 set out_dir [file normalize $::env(CLOCK_REPORT_DIR)]
 file mkdir $out_dir
 set build [file join $root build]
-set odb_file $build/top/results/asap7/almond_wcd/base/6_final.odb
+# CLOCK_ODB names another database (the routed top before its ECO is
+# build/top/results/asap7/almond_wcd/base/6_final.odb)
+set odb_file [expr {[info exists ::env(CLOCK_ODB)] ? [file normalize $::env(CLOCK_ODB)] \
+  : "$build/top/results/asap7/almond_wcd/eco/6_final.odb"}]
 set spef_file $build/signoff/almond_wcd/parasitics/$corner.spef
 set slice_lib $build/slice/results/asap7/wcd_slice/eco/wcd_slice_$role.lib
 set power_table $build/signoff/almond_wcd/power/instances.tsv

@@ -9,44 +9,53 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 (`almond_wcd`) and one hardened slice (`wcd_slice`) placed eight times, with
 40 SRAMs, using OpenROAD-flow-scripts and the project's Tcl hooks.
 
-![Top level after routing (M7 to M9 hidden)](runs/pictures/almond_wcd_planned_tree.png)
+![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco.png)
 
-**Status: the slice is signed off (SIGNOFF PASS); the top is not.** Both levels
-have been through routing, GDS and a whole sign-off run in both modes at every
-corner. The top now passes port skew and IR drop, and fails only slack (setup
--16.5 ps on 11 endpoints at SS, hold -19.2 ps on 57 endpoints at FF and a few
-scan links at SS and TT) and slew (3 data pins at SS), all in the peer port
-corner and listed in `signoff/pending`. The slice figures come from its whole
-sign-off run on commit 9c836bc (runs/reports/wcd_slice_signoff_9c836bc.txt;
-layout of commit bc1665f), the top figures from the run with the flow of commit
-fe30483 (runs/almond_wcd_planned_tree.rst), before its ECO. `make signoff` now
-runs the top's ECO stage and sign-off reads the ECO's database, which no
-sign-off run has read yet (runs/almond_wcd_eco.rst).
+**Status: both levels pass sign-off on the working build; the clean-checkout
+run is not finished.** The slice gives SIGNOFF PASS with signoff 1.6d on its
+unchanged database (runs/reports/wcd_slice_signoff_9ec07b1.txt). The top's
+scripted ECO (`make top-eco`: eco.tcl, then eco_skew.tcl, then the flow's final
+report and GDS merge) on the routed top of the fe30483 flow gives
+SIGNOFF PASS (runs/reports/almond_wcd_signoff_e6d346f.txt, record
+runs/almond_wcd_eco.rst). That ECO database was made by running the stage's
+two scripts one after the other by hand on the same base, with the scripts of
+commit e6d346f; one `make top-eco` has not yet run them as one stage. A
+`make signoff` from a clean checkout (commit 1f05607, empty build folder) has
+rebuilt the slice through its ECO and views with the same netlist, SPEF and
+views as the signed-off build, and was in the top's flow when the session
+ended; it is not complete.
 
 ## Targets and results
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
-| Core clock 850 MHz at SS, setup | slice +77.6 ps; top -16.5 ps on 11 endpoints | wcd_slice sign-off, 9c836bc; almond_wcd_planned_tree, fe30483 | slice met; top open |
-| Hold at every corner | slice +11.9 ps; top -19.2 ps on 57 endpoints at FF, -14.5 ps on 3 at SS, -10.9 ps on 4 at TT | wcd_slice sign-off, 9c836bc; almond_wcd_planned_tree, fe30483 | slice met; top open |
-| Modes func and shift, all corners | slice 36 of 36 slack items; top 23 of 30 | wcd_slice sign-off, 9c836bc; almond_wcd_planned_tree, fe30483 | slice met; top open |
-| Management clock, asynchronous crossings | `crossings` passes on both levels | wcd_slice sign-off, 9c836bc; almond_wcd_planned_tree, fe30483 | met |
-| Port budgets 470 / 590 ps, 5 ns | `sdc` and `constrained` pass on both levels | wcd_slice sign-off, 9c836bc; almond_wcd_planned_tree, fe30483 | met |
-| Port register skew, 5% of the period (58.8 ps) | slice pass; top pass at every corner (peer port registers +21 to +48 ps at FF) | wcd_slice sign-off, 9c836bc; almond_wcd_planned_tree, fe30483 | met |
-| Slew 320 ps, clock-pin slew 60 ps at TT | slice met; top 3 data pins over 320 ps at SS (349 ps worst), clock slew passes | wcd_slice sign-off, 9c836bc; almond_wcd_planned_tree, fe30483 | top open |
-| SLVT at most 28% of cells | slice 18.0%, top 3.7% | own design figures on the bc1665f slice and fe30483 top | met |
+| Core clock 850 MHz at SS, setup | slice +77.6 ps; top +8.8 ps | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
+| Hold at every corner | slice +11.9 ps; top +5.8 ps (SS), +6.4 ps (TT), +1.1 ps (FF) | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
+| Modes func and shift, all corners | slice 36 of 36 slack items; top 30 of 30 | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
+| Management clock, asynchronous crossings | `crossings` passes on both levels | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
+| Port budgets 470 / 590 ps, 5 ns | `sdc` and `constrained` pass on both levels | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
+| Port register skew, 5% of the period (58.8 ps) | both levels pass at every corner; top `core_clk` port registers -21.3 to +43.9 ps from the mean at SS | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off and own design figures, e6d346f | met |
+| Slew 320 ps, clock-pin slew 60 ps at TT | `electrical` passes on both levels | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
+| SLVT at most 28% of cells | slice 18.0%, top 3.8% | own design figures on the bc1665f slice and the e6d346f top | met |
 | Slice utilization 53% | 53.4% | wcd_slice_signoff_eco, bc1665f | met |
-| Die area at RTL freeze (slice 19,660 um2, top 287,410 um2 bounding box) | 19,656 um2 and 287,403 um2 | wcd_slice sign-off, 9c836bc; almond_wcd_planned_tree, fe30483 | met |
-| Top channels at most 12 um | 12.00 um widest | almond_wcd_planned_tree, fe30483 | met |
-| Host to first flit at most 11 cycles | 7 cycles (bench), 7 register stages (netlist) | bench run `latency` and own design figures, almond_wcd_planned_tree, fe30483 | met |
-| One host update per cycle | 1000 updates per 1000 cycles | bench run `workload`, almond_wcd_planned_tree, fe30483 | met |
-| Static IR drop, 3% at 1.25 x peak (0.6% slice, 1.8% top at 1.0 x) | slice 0.40%; top VDD 1.62%, VSS 1.31% | wcd_slice sign-off, 9c836bc; almond_wcd_planned_tree, fe30483 | met |
+| Die area at RTL freeze (slice 19,660 um2, top 287,410 um2 bounding box) | 19,656 um2 and 287,403 um2 | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
+| Top channels at most 12 um | 12.00 um widest | own design figures, e6d346f | met |
+| Host to first flit at most 11 cycles | 7 cycles (bench), 7 register stages (netlist) | bench run `latency` and own design figures, e6d346f | met |
+| One host update per cycle | 1000 updates per 1000 cycles | bench run `workload`, almond_wcd_eco sign-off, e6d346f | met |
+| Static IR drop, 3% at 1.25 x peak (0.6% slice, 1.8% top at 1.0 x) | slice 0.40%; top VDD 1.56%, VSS 1.32% | wcd_slice sign-off, 9c836bc; almond_wcd_eco sign-off, e6d346f | met |
 | Slice 23,000 cells (WINDOW_DEPTH 8 to 24) | WINDOW_DEPTH 14: 23,214 synthesized | wcd_slice_signoff_eco, bc1665f | set |
-| Top's own logic 17,000 cells | 28,449 synthesized; 26,523 logic, 2,455 clock and 7,615 hold cells routed | almond_wcd_planned_tree, fe30483 | over the estimate |
-| Coverage 90% lines and branches | top bench 97.9% lines, 97.3% branches; slice pass | almond_wcd_planned_tree, fe30483; wcd_slice sign-off, 9c836bc | met |
-| Scan shift, BIST, four-state reset on the final netlists | 36 of 36 chains, BIST 20 of 20 with the planted fault caught, reset 5 of 5 (top) and 6 of 6 (slice), 4 of 4 slice chains | own checks on the fe30483 top and bc1665f slice netlists | met |
-| Flat timing, both modes, SS and FF | func SS setup -16.5 / hold -14.5 ps; func FF setup +317.6 / hold -19.2 ps; shift SS hold -7.4 ps; shift FF hold -26.1 ps; every boundary net annotated | own check on the fe30483 top and bc1665f slice netlists | open (the same misses as sign-off; shift FF 6.9 ps worse flat) |
-| DRC, LVS | pass on both levels (top: 578 of 2,888 windows drawn) | wcd_slice sign-off, 9c836bc; almond_wcd_planned_tree, fe30483 | met |
+| Top's own logic 17,000 cells | 28,449 synthesized; 40,368 routed cells: 7,711 delay (hold) cells, 2,414 clock cells, 30,243 logic and repair cells | almond_wcd_eco, e6d346f | over the estimate |
+| Coverage 90% lines and branches | top bench 97.9% lines, 97.3% branches; slice pass | almond_wcd_eco sign-off, e6d346f; wcd_slice sign-off, 9ec07b1 | met |
+| Scan shift, BIST, four-state reset on the final netlists | 36 of 36 top chains, 4 of 4 slice chains, BIST 20 of 20 with the planted fault caught, reset 5 of 5 (top) and 6 of 6 (slice) | own checks on the e6d346f top and bc1665f slice netlists | met |
+| Flat timing, both modes, SS and FF | func SS setup +8.8 / hold +13.8 ps; func FF setup +317.1 / hold +1.1 ps; shift SS hold +5.8 ps; shift FF hold +1.4 ps; every boundary net annotated | own check on the e6d346f top and bc1665f slice netlists | met |
+| DRC, LVS | pass on both levels (top: 578 of 2,888 windows drawn; 394,710 markers in 17 rules that stock blocks break too are not judged) | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
+
+The slice's IR figure is from its run on commit 9c836bc; its run on 9ec07b1
+passes `ir` with ideal supplies at its pins. The top's figures come from the
+whole sign-off run on commit e6d346f (runs/reports/almond_wcd_signoff_e6d346f.txt)
+and the own checks on the same database; the slice's from its whole run with
+signoff 1.6d on commit 9ec07b1 (runs/reports/wcd_slice_signoff_9ec07b1.txt),
+which read the same database as the run on 9c836bc.
 
 ## RTL freeze
 
@@ -122,27 +131,31 @@ bumps, power, clocks, scan and BIST.
 
 ## Open
 
-- Top slack: setup -16.5 ps on 11 endpoints at SS, hold -19.2 ps on 57
-  endpoints at FF, and -14.5 ps (SS) and -10.9 ps (TT) on a few scan links,
-  all at the peer port registers in the die's south-west corner. Their clock
-  is retapped from an earlier net of the tree through repeaters, and that chain
-  came about 100 ps (fast) slower once routed than the tree stage estimated.
-- Top slew: 3 data pins over 320 ps at SS (349 ps worst).
-- The scripted ECO that should carry these (`make top-eco`, commit 82fa6e5)
-  has not yet given a database that sign-off has read. Its edits are now few
-  (85 delay cells, 75 slew and 3 setup edits in the first round). In a new
-  session the detailed router read the tree's clock pins beside the rails as
-  breaking the tree's double-spacing rule (1,696 markers on the untouched
-  final database) and stalled on them. With that rule taken off the clock
-  nets, the third try routed to 0 markers in 18 minutes, but an HB1 delay cell
-  that `repair_design` had used as a repeater took setup to -39.7 ps. The ECO
-  session never applies the platform's dont-use list, which is the cause
-  still to mend. The fourth try (two rounds, HB cells barred in the second)
-  routed both rounds to 0 markers, and its own extraction then read setup
-  +11.3 ps and hold +1.2 ps at the three corners. No sign-off run has read that
-  database yet. The run record
-  "almond_wcd ECO on the routed top" gives the tries and their figures.
-- Hold cells: 7,615 remain, most on scan links and between gated groups. The
+- Release: no clean-checkout `make signoff` and `make handoff` has finished.
+  A clean checkout of commit 1f05607 with an empty build folder was started
+  with `make signoff`. It rebuilt the slice through its ECO and views with the
+  same netlists, the same SPEF bodies and the same views as the build that
+  sign-off read (only the GDS and database files differ, by their time
+  stamps), in 3 h 15 min with another 8-thread run beside it, and was in the
+  top's flow when the session ended. Its commit predates the top ECO's
+  changes (9ec07b1, e6d346f), so its top-eco stage must run from a later
+  commit. The whole run takes more than 7 hours on 8 threads, longer than one
+  session.
+- The top's signed-off database was made by the stage's two scripts
+  (`eco.tcl`, then `eco_skew.tcl`, with the flow's final report and GDS merge)
+  run one after the other by hand on the routed top of the fe30483 flow, not
+  by one `make top-eco`. The scripts are those of commit e6d346f. The record
+  "almond_wcd ECO on the routed top" gives the five tries and their figures.
+- Hold at FF is +1.1 ps at the top (sign-off and flat timing): met, with
+  little margin.
+- The top ECO's detailed routing takes about 29 minutes a pass with the
+  tree's spacing rules kept from M3 up (2 h 28 min for two rounds), against 9
+  minutes with the rules off; with them off, rerouted nets beside the clock
+  wires moved port skew.
+- The skew step measures port registers from their own mean, where sign-off
+  and the design figures take the mean of all registers on the clock (about
+  15 ps earlier).
+- Hold cells: 7,711 remain, most on scan links and between gated groups. The
   tree builder branches at the root and balances below the branch, so the 5%
   derates apply to almost all of the latency. A common delayed trunk ahead of
   the top's branches is the remedy (the design review's clock tree section).
@@ -151,20 +164,17 @@ bumps, power, clocks, scan and BIST.
   output of `wcd_resync` (given a rule of `wcd_peer_rx` that another job
   proves), and two jobs check the documented rules that mutants 12 and 97
   break, each failing on its mutant (`make formal-mutants`).
-- Duplicated code: the ECO's reroute and hold loop are still repeated between
-  flow/almond_wcd/eco.tcl and flow/wcd_slice/eco.tcl, the port register
-  search between flow/almond_wcd/clock_tools.tcl, scripts/design_figures.tcl
-  and scripts/clock_report.tcl, and the driver search in four procedures.
-  Moving them changes the input of the top's tree, ECO and slice ECO stages and
-  reruns them, so they wait for the next full run.
-- Release: no clean-checkout `make signoff` and `make handoff` run has been
-  made yet. A clean checkout of commit b80cf6f rebuilt the slice from RTL to
-  its final stage with the same synthesized, placed and tree netlists, the same
-  final netlist and the same routed wire length and via count as the build
-  that sign-off read (stopped in the slice's ECO after 2 h 9 min). The slice's
-  flow took 78 min to its final report and its ECO more than 52 min, the top's
-  flow about 2 h 40 min and its ECO round about 1 h 40 min, so the whole
-  release run with both sign-off runs takes longer than 7 hours on 8 threads.
+- Duplicated code: the ECO procedures (reading and extraction, the hold loop,
+  the neighbour search, the rerouting) are now shared by both levels in
+  `flow/common/eco_tools.tcl`, the port register search by the tree hook, the
+  design figures and the clock report in `flow/common/port_registers.tcl`, and
+  the driver search by every hook in `flow/common/net_tools.tcl` (commits
+  6f56978 and 1f05607). The closing lines of the two tree hooks (repair,
+  legalization, reports) and two walks within `scripts/clock_report.tcl`
+  still repeat each other.
+- The integration notes' latency table gives the top's final figures, but
+  their other tables (port timing, power) still come from the top's run at
+  commit 1588f2b.
 - The top's own logic is well over its cell estimate, most of it in the commit
   table.
 
