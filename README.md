@@ -124,6 +124,12 @@ an existing `build/handoff` is left as it was.
 | `HANDOFF_TOP_SIGNOFF`, `HANDOFF_SLICE_SIGNOFF` | `build/signoff/almond_wcd`, `build/signoff/wcd_slice` | the sign-off runs that give parasitics and IR results |
 | `HANDOFF_TOP_IR`, `HANDOFF_SLICE_IR` | `ir` in the sign-off run | a run of the `ir` check alone |
 
+On the working build at commit baa4e83, `make handoff` wrote 29 files
+(701 MB) from the ECO databases of both levels, with both sign-off verdicts
+PASS in its manifest, and its GDS check passed 3 of 3 (eight `wcd_slice`
+instances, each with 353,436 shapes and 144 child cells):
+runs/reports/handoff_baa4e83.txt. It has not run from a clean checkout.
+
 You can check the copied files against the manifest with
 `cd build/handoff && awk '!/^#/ {print $3 "  " $1}' MANIFEST.txt | sha256sum -c`.
 The document "Almond-WCD integration notes" describes the outline, pins,
