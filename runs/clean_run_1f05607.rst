@@ -4,8 +4,8 @@ Clean-checkout make signoff, commit 1f05607
 
 A clone of commit 1f05607 with an empty build folder ran ``make signoff`` on
 8 threads (the flow's pinned count; the slice ECO at its own 4), beside other
-8-thread runs, from 10:15 UTC. The run was stopped by the end of the session
-in the top's detailed routing, so it gave no verdict. This record gives how far
+8-thread runs, from 10:15 UTC. The run was stopped in the top's detailed
+routing, so it gave no verdict. This record gives how far
 it came and how its results compare with the build that sign-off read.
 
 Stages and times

@@ -22,8 +22,8 @@ two scripts one after the other by hand on the same base, with the scripts of
 commit e6d346f; one `make top-eco` has not yet run them as one stage. A
 `make signoff` from a clean checkout (commit 1f05607, empty build folder) has
 rebuilt the slice through its ECO and views with the same netlist, SPEF and
-views as the signed-off build, and was in the top's flow when the session
-ended; it is not complete.
+views as the signed-off build, and was stopped in the top's detailed
+routing; it is not complete.
 
 ## Targets and results
 
@@ -139,14 +139,16 @@ bumps, power, clocks, scan and BIST.
 
 - Release: no clean-checkout `make signoff` and `make handoff` has finished.
   A clean checkout of commit 1f05607 with an empty build folder was started
-  with `make signoff`. It rebuilt the slice through its ECO and views with the
-  same netlists, the same SPEF bodies and the same views as the build that
-  sign-off read (only the GDS and database files differ, by their time
-  stamps), in 3 h 15 min with another 8-thread run beside it, and was in the
-  top's flow when the session ended. Its commit predates the top ECO's
+  with `make signoff`. It rebuilt the slice through its ECO and views in
+  3 h 25 min, with another 8-thread run beside it, with the same netlists,
+  SPEF bodies and views as the build that sign-off read, and the top up to its
+  tree with the same databases (runs/clean_run_1f05607.rst; the slice's GDS
+  carries its write date, and its routed and final databases and the top's
+  global-route database differ for a reason not traced). It was stopped in
+  the top's detailed routing. Its commit predates the top ECO's
   changes (9ec07b1, e6d346f), so its top-eco stage must run from a later
-  commit. The whole run takes more than 7 hours on 8 threads, longer than one
-  session.
+  commit. The whole run takes more than 7 hours on 8 threads, so it is to be
+  continued from the same folder, whose stage stamps keep the finished stages.
 - The top's signed-off database was made by the stage's two scripts
   (`eco.tcl`, then `eco_skew.tcl`, with the flow's final report and GDS merge)
   run one after the other by hand on the routed top of the fe30483 flow, not
