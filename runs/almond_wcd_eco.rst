@@ -340,7 +340,9 @@ mean at FF (a probe read them at the fast corner before the step was written).
 The step ran by itself on try 5's ``6_1_fill.odb``, followed by the flow's
 final report and GDS merge, and that database is the variant ``eco`` that
 sign-off now reads. A full ``make top-eco`` has not run these scripts in one
-stage yet.
+stage yet. Run again on its own output (a copy of the final ``6_1_fill.odb``,
+4 threads), the step found no late port register and swapped nothing, with
+the same figures (latest +28.7 ps, setup 8.76 ps, hold 5.78 ps).
 
 Sign-off of the final database
 ==============================
