@@ -149,6 +149,10 @@ bumps, power, clocks, scan and BIST.
   changes (9ec07b1, e6d346f), so its top-eco stage must run from a later
   commit. The whole run takes more than 7 hours on 8 threads, so it is to be
   continued from the same folder, whose stage stamps keep the finished stages.
+- `signoff run --release` has run on the slice of the working build (commit
+  e98becd, the same database): SIGNOFF PASS, 29 passed
+  (runs/reports/wcd_slice_signoff_release_e98becd.txt). It has not run on the
+  top, and neither level has had it from a clean checkout.
 - The top's signed-off database was made by the stage's two scripts
   (`eco.tcl`, then `eco_skew.tcl`, with the flow's final report and GDS merge)
   run one after the other by hand on the routed top of the fe30483 flow, not
