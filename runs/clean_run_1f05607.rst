@@ -4,8 +4,9 @@ Clean-checkout make signoff, commit 1f05607
 
 A clone of commit 1f05607 with an empty build folder ran ``make signoff`` on
 8 threads (the flow's pinned count; the slice ECO at its own 4), beside other
-8-thread runs, from 10:15 UTC. The run was stopped in the top's detailed
-routing, so it gave no verdict. This record gives how far
+8-thread runs, from 10:15 UTC. It was stopped by hand at 15:52 UTC, as its
+top-eco stage began with that commit's ECO script, which is not the one that
+made the signed-off database, so it gave no verdict. This record gives how far
 it came and how its results compare with the build that sign-off read.
 
 Stages and times
@@ -31,7 +32,11 @@ Stages and times
    * - top global routing
      - 14:12
    * - top detailed routing
-     - stopped
+     - 15:46
+   * - top final report and GDS merge
+     - 15:52
+   * - top ECO
+     - stopped at its start
 
 Comparison with the signed-off build
 ====================================
@@ -59,10 +64,15 @@ runs read (the slice of commit bc1665f's flow, the top of fe30483's):
      - yes
    * - top ``5_1_grt.odb``
      - no (same size, 367,375 vias and 617,330 um of wire in both logs)
+   * - top detailed routing
+     - 539,173 um of wire and 422,419 vias in both logs
+   * - top ``6_final.v``
+     - yes
 
 So the shared ECO, driver and port register procedures (commits 6f56978 and
 1f05607) and the dont-use list in the slice ECO changed no result of the slice
-or of the top up to its clock tree. What differs in the two database files
+or of the top up to its final stage, whose netlist is the one that the
+signed-off ECO started from. What differs in the two database files
 was not traced.
 
 To finish

@@ -173,11 +173,11 @@ macro is an estimate. A dash means the stage was not reached.
      - unchanged
    * - :doc:`clean_run_1f05607`
      - 1f05607 (clean checkout, empty build folder)
-     - top global route (stopped in detailed routing)
+     - top final (stopped at the start of the top ECO)
      - \-
      - \-
      - \-
      - \-
      - \-
-     - slice and top up to the tree: same results as the signed-off build
+     - slice and top to the final netlist: same results as the signed-off build
      - unchanged

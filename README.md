@@ -22,8 +22,9 @@ two scripts one after the other by hand on the same base, with the scripts of
 commit e6d346f; one `make top-eco` has not yet run them as one stage. A
 `make signoff` from a clean checkout (commit 1f05607, empty build folder) has
 rebuilt the slice through its ECO and views with the same netlist, SPEF and
-views as the signed-off build, and was stopped in the top's detailed
-routing; it is not complete.
+views as the signed-off build, and the top to its final stage with the same
+netlist as the base of the signed-off ECO; it was stopped as its top-eco
+stage began and is not complete.
 
 ## Targets and results
 
@@ -142,10 +143,11 @@ bumps, power, clocks, scan and BIST.
   with `make signoff`. It rebuilt the slice through its ECO and views in
   3 h 25 min, with another 8-thread run beside it, with the same netlists,
   SPEF bodies and views as the build that sign-off read, and the top up to its
-  tree with the same databases (runs/clean_run_1f05607.rst; the slice's GDS
-  carries its write date, and its routed and final databases and the top's
-  global-route database differ for a reason not traced). It was stopped in
-  the top's detailed routing. Its commit predates the top ECO's
+  final stage with the same placed and tree databases and the same final
+  netlist (runs/clean_run_1f05607.rst; the slice's GDS carries its write
+  date, and its routed and final databases and the top's global-route
+  database differ for a reason not traced). It was stopped by hand as its
+  top-eco stage began, 5 h 37 min in. Its commit predates the top ECO's
   changes (9ec07b1, e6d346f), so its top-eco stage must run from a later
   commit. The whole run takes more than 7 hours on 8 threads, so it is to be
   continued from the same folder, whose stage stamps keep the finished stages.
