@@ -11,15 +11,16 @@ described in the document "Almond-WCD interface", and the protocol in
 Both levels pass sign-off: the slice on its database of commit bc1665f
 (sign-off run at commit 9ec07b1, signoff 1.6d) and the top on its ECO database
 (sign-off run at commit e6d346f, run record "almond_wcd ECO on the routed top").
-The release run from a clean checkout is not finished; the README says what is
-open. Every figure below names the run that it comes from. Most of the top's
-figures still come from the run at commit 1588f2b (run record "almond_wcd
-routed, its ECO and its sign-off run") and the slice's from its sign-off run
-after the ECO, at commit bc1665f (run record "wcd_slice sign-off run after the
-ECO"). At the top's final database, sign-off reads the port registers of
-``core_clk`` at SS from 21.3 ps before to 43.9 ps after the mean arrival of
-845.2 ps of all its registers (own design figures on the e6d346f database),
-and port skew passes at every corner.
+The README gives the state of the release run from a clean checkout. Every
+figure below names the run that it comes from. The top's figures come from its
+sign-off run at commit e6d346f on its ECO database, from that database itself,
+or from the own checks on the e6d346f netlists (the top's ECO netlist with the
+slice's of bc1665f). The slice's come from its sign-off runs on the database of
+bc1665f, at that commit (run record "wcd_slice sign-off run after the ECO") and
+at commit 9ec07b1. At the top's final database, sign-off reads the port
+registers of ``core_clk`` at SS from 21.3 ps before to 43.9 ps after the mean
+arrival of 845.2 ps of all its registers (own design figures on the e6d346f
+database), and port skew passes at every corner.
 
 Hand-off views
 ==============
@@ -50,14 +51,14 @@ File in ``build/handoff``                Contents
                                          branch currents and summary, per rail
 =======================================  =====================================================
 
-The make variables ``TOP_HANDOFF_VARIANT`` (default ``base``) and
-``SLICE_HANDOFF_VARIANT`` (default ``eco``) select the flow variant of each
-level. ``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_SLICE_SIGNOFF`` name the sign-off
+The make variables ``TOP_HANDOFF_VARIANT`` and ``SLICE_HANDOFF_VARIANT`` (both
+``eco`` by default) select the flow variant of each level.
+``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_SLICE_SIGNOFF`` name the sign-off
 folders, and ``HANDOFF_TOP_IR`` and ``HANDOFF_SLICE_IR`` can point a level's
-IR results at a run of the ``ir`` check alone. In the top's sign-off run at
-commit 1588f2b the ``ir`` check stopped on the VSS rail (a feed point of the bump
-map lay off the grid), so both rails come from a repeat of that check on the
-same database with the corrected map:
+IR results at a run of the ``ir`` check alone. By default the top's IR results
+are those of its sign-off run at commit e6d346f, which analysed both rails on
+the ECO database with the bump map below. If you change the map, run the check
+again into a folder of its own and hand that folder over:
 
 .. code-block:: text
 
@@ -84,11 +85,12 @@ Outline
 =======
 
 The die is 758.16 x 379.08 um. The notch takes everything east of x 379.08 um
-and north of y 189.54 um, so the L covers 215,551 um2 of its 287,403 um2 bounding box.
-These are the figures of the final database of the run at commit 1588f2b. The
-floorplan script (``flow/almond_wcd/outline.tcl``) derives the outline from the
-slice's size of 112 x 175.5 um, with 12 um channels and 4 um gaps between
-slots.
+and north of y 189.54 um, so the L covers 215,552 um2 of its 287,403 um2
+bounding box. These figures and the slots below are read from the top's ECO
+database of commit e6d346f, and have not changed since the run at commit
+1588f2b. The floorplan script (``flow/almond_wcd/outline.tcl``) derives the
+outline from the slice's size of 112 x 175.5 um, with 12 um channels and 4 um
+gaps between slots.
 
 =============  =====================  ====================  ===========
 Slot           x (um)                 y (um)                Orientation
@@ -112,8 +114,8 @@ Pins and layers
 ===============
 
 Every signal pin sits on the die edge and is 0.6 um deep and 0.024 um wide
-(0.032 um on M6). The coordinates are those of the final database of the run at
-commit 1588f2b.
+(0.032 um on M6). The coordinates are read from the top's ECO database of
+commit e6d346f, and have not changed since the run at commit 1588f2b.
 
 ===========================  ============================  ====================  ======
 Pins                         Edge                          Span (um)             Layer
@@ -141,15 +143,16 @@ M3         signals
 M4         signals, the east-west routes of the top's channels, ``host_rsp_*``
            and ``peer_rx_*`` pins
 M5         signals, the slice's signal pins and the top's pins on the south and
-           notch south edges, supply straps in every slice and over region C and
-           the repeater lanes
+           notch south edges, supply straps in every slice, and top straps over
+           region C, the two port register columns (west of slice 0 and east of
+           region C) and the repeater lanes
 M6         signals, the east-west routes of the top's channels, ``peer_tx_*``
            pins, the slice's supply pins (its straps), and top straps over region
-           C and the repeater lanes
+           C, the two port register columns and the repeater lanes
 M7         top signals (vertical, the only top signal layer over a slice) and
            supply straps of 0.544 um at a 10.8 um pitch over the whole L
 M8, M9     supply mesh only, with straps of 1.8 um, M8 horizontal and M9 vertical,
-           each VDD strap centred at 21.875 + 6.25k um from the south-west corner
+           each VDD strap centred at 3.125 + 6.25k um from the south-west corner
            and each VSS strap 3.125 um further on
 =========  =========================================================================
 
@@ -162,18 +165,24 @@ Nothing of the block lies over the notch, which is blocked on M1 to M9 and for
 placement inside the block, so you can use it freely. Over the L the block
 uses every layer up to M9, so no chip wiring may cross it, and bumps may sit
 only on the sites of the bump map below. Pins, the M8 and M9 straps and the M6
-lane straps reach the die edge, and standard cells sit as close as 1 um to it.
-A neighbour must therefore keep its own shapes at least the layer's spacing
-from the outline.
+straps of the lanes and of the peer port register column reach the die edge.
+In the top's ECO database of commit e6d346f, standard cells sit as close as
+1 um to the outer edges and the notch's west edge, and 0.27 um to the notch's
+south edge. A neighbour must therefore keep its own shapes at least the
+layer's spacing from the outline. The M9 straps also run 9 nm past the south
+and north die edges (y from -0.009 to 379.089 um in the same database), so on
+M9 count that spacing from the straps' ends.
 
 Supply, bumps and power
 =======================
 
-The block has one VDD and one VSS net. Their pins are the M9 straps (118 of
-each net in the run at commit 1588f2b), and the bumps land on them. The M9 mesh
-feeds M8, which feeds the M7 straps. Over each slice the M7 straps are joined to
-the slice's M6 supply pins (0.288 um straps at a 5.4 um pitch), and over region
-C and the lanes they reach M6, M5 and the cell rails.
+The block has one VDD and one VSS net. Their pins are the M9 straps (121 of
+each net in the top's ECO database of commit e6d346f), and the bumps land on
+them. The database also marks the ends of the M8 straps and of some M6 straps at
+the die edge as pins of the same nets. The M9 mesh feeds M8, which feeds the M7
+straps. Over each slice the M7 straps are joined to the slice's M6 supply pins
+(0.288 um straps at a 5.4 um pitch), and over region C, the port register
+columns and the lanes they reach M6, M5 and the cell rails.
 
 ``scripts/bump_map.tcl`` derives the bump map from the slice abstract, as the
 floorplan derives the outline, and writes ``signoff/almond_wcd.bumps.toml`` for
@@ -188,34 +197,41 @@ y = 25 + 50j um, with none where x is 375 or more and y is 225 or more (over
 the notch). A bump is VDD where i + j is even and VSS where it is odd, which
 gives 41 VDD and 40 VSS bumps. A VSS strap runs under every bump column, with
 VDD straps 3.125 um either side, so each pad lands on straps of its own net.
-Sign-off feeds each bump at its own net's M9 straps under the pad, at three
-heights 6 um apart, which makes 246 VDD and 351 VSS feed points. The IR figures below hold
-for this map only. If your package needs other sites, change the map and run
+Sign-off feeds each bump at its own net's M9 straps under the pad (two under a
+VDD pad, three under a VSS pad), at three heights 6 um apart, which makes 246
+VDD and 360 VSS feed points. The IR figures below hold for this map only. If
+your package needs other sites, change the map and run
 ``signoff run signoff/almond_wcd.toml --only ir`` again.
 
 Power and static IR drop at the peak workload (full-rate host updates over all
 slices while the partner streams at full rate), at TT:
 
-=====  ===============  ==========================  ==================  ===========
-Level  Power            Of which                    Drop VDD / VSS      Limit
-                                                    (1.0 x peak)        (1.0 x)
-=====  ===============  ==========================  ==================  ===========
-slice  32.09 mW         28.63 mW SRAM and register  0.39% / 0.40%       0.6%
-                        file
-top    278.7 mW         256.7 mW in the 8 slices,   1.95% / 2.61%       1.8%
-                        22.0 mW in the top's own
-                        logic
-=====  ===============  ==========================  ==================  ===========
+=====  =========  ====================  ==============  ========  ==============  ========  ======
+Level  Power      Of which              Drop VDD / VSS  Limit     Drop VDD / VSS  Limit     Result
+                                        (1.0 x peak)    (1.0 x)   (1.25 x peak)   (1.25 x)
+=====  =========  ====================  ==============  ========  ==============  ========  ======
+slice  32.09 mW   28.63 mW SRAM and     0.39% / 0.40%   0.6%      0.49% / 0.50%   0.75%     pass
+                  register file
+top    273.45 mW  256.72 mW in the 8    1.56% / 1.32%   1.8%      1.95% / 1.65%   2.25%     pass
+                  slices, 16.73 mW in
+                  the top's own logic
+sum                                                               2.44% / 2.16%   3%        pass
+=====  =========  ====================  ==============  ========  ==============  ========  ======
 
-The slice figures come from its sign-off run at commit bc1665f, the top's from
-the run at commit 1588f2b (VSS from the repeat of the ``ir`` check). The
-specification's 3% at 1.25 times peak power is shared as 2.25% for the top and
-0.75% for the slice, because a slice cell sees the top's drop at the slice's
-pins plus the slice's own. The top misses its share on both rails. Any drop in
-the package and in your grid above the bumps comes on top. At 1.25 times peak
-power the block draws about 0.50 A from the 0.7 V supply. Every figure of this
-section is an estimate, because the SRAM and register file models carry no power
-and the specification's 3.2 mW per bank and 1.4 mW per log stand in for it.
+The slice's figures come from its sign-off run at commit 9ec07b1 on the
+database of bc1665f, and the top's from its sign-off run at commit e6d346f on
+its ECO database, which analysed both rails with the bump map above. Static
+drop is linear in current, so the 1.25 x columns are the measured drops
+scaled by 1.25. The specification's 3% at 1.25 times peak power is shared as
+2.25% for the top and 0.75% for the slice, because a slice cell sees the top's
+drop at the slice's pins plus the slice's own. The sum row adds the worst drop
+of each level, which bounds the drop at any slice cell. Both levels meet their
+shares on both rails, and the sum stays within the specification's 3%. Any drop
+in the package and in your grid above the bumps comes on top. At 1.25 times
+peak power the block draws about 0.49 A from the 0.7 V supply. Every figure of
+this section is an estimate, because the SRAM and register file models carry no
+power and the specification's 3.2 mW per bank and 1.4 mW per log stand in for
+it.
 
 Clocks
 ======
@@ -323,8 +339,9 @@ Scan
 The block has 36 multiplexed scan chains. ``scan_en`` = 1 selects shift, and
 both clocks then run at 10 ns. The clock gates are transparent while
 ``scan_en`` is high. The lengths come from the scan shift check
-(``make scan-shift-top``) on the final netlists of the run at commit 1588f2b,
-which shifted every chain end to end.
+(``make scan-shift-top``) in the own checks on the e6d346f netlists, which
+shifted every chain end to end. They have not changed since the run at commit
+1588f2b.
 
 ======================  ======================  =====================  ============
 Chain inputs            Chain outputs           Flops                  Length
@@ -363,9 +380,9 @@ under Register map. To run it:
    reset, and the partner's restore refills the directory, which BIST erased.
 
 At bring-up, set ``CONTROL[0]`` before ``core_rst_n`` is released and the core
-enters maintenance at once. The BIST check (``make bist-sim``) passed on all 40
-macros of the final netlists of the run at commit 1588f2b, and reported exactly
-the macro with a planted fault.
+enters maintenance at once. In the own checks on the e6d346f netlists, the BIST
+check (``make bist-sim``) passed on all 40 macros, and with a stuck-at-1 bit
+planted in mirror bank 1 of slice 5 it reported that macro and no other.
 
 Estimates
 =========
