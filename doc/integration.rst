@@ -11,7 +11,9 @@ described in the document "Almond-WCD interface", and the protocol in
 Both levels pass sign-off: the slice on its database of commit bc1665f
 (sign-off run at commit 9ec07b1, signoff 1.6d) and the top on its ECO database
 (sign-off run at commit e6d346f, run record "almond_wcd ECO on the routed top").
-The README gives the state of the release run from a clean checkout. Every
+Release 1.0 (commit 4acdb43), built from a clean checkout, has the same
+netlists, views, parasitics and IR results as the databases that the figures
+below come from, so they hold for it too. Every
 figure below names the run that it comes from. The top's figures come from its
 sign-off run at commit e6d346f on its ECO database, from that database itself,
 or from the own checks on the e6d346f netlists (the top's ECO netlist with the

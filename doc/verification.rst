@@ -647,3 +647,9 @@ update_fifo_reset (12)   the slot 3 assertions of both queues at step 3, the
 Sign-off's mutant check judges the bench alone, so it still counts mutants 1,
 12 and 97 as survivors. The jobs stand beside it and do not change its
 figures.
+
+With ``--release``, sign-off counts the main bench alone and leaves out the
+extra bench of the maintenance-entry sweep, so the top's control draw has a
+fourth survivor, mutant 110 (``~cmd_valid`` stuck at 1 in ``u_host_if.idle``),
+which only that sweep catches. The check still passes its bar. Folding the
+sweep into one of the main bench's twelve runs would close it.

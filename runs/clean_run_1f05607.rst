@@ -84,3 +84,6 @@ the scripts of commit e6d346f. The run is to go on from the same folder with
 the checkout moved to the final commit: the stage stamps hash their inputs'
 content, so every stage up to the top's global routing is kept and the top's
 detailed routing, final stage, ECO and both sign-off runs follow.
+
+The run went on in the same folder at commit 4acdb43 and gave release 1.0:
+record "Release 1.0 from a clean checkout, 4acdb43".

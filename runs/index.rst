@@ -181,3 +181,14 @@ macro is an estimate. A dash means the stage was not reached.
      - \-
      - slice and top to the final netlist: same results as the signed-off build
      - unchanged
+   * - :doc:`release_4acdb43`
+     - 4acdb43 (clean checkout, continued from the 1f05607 run)
+     - release: make signoff SIGNOFF PASS at both levels, own checks 8 of 8,
+       make handoff, signoff run --release on each level
+     - +8.8 (top), +77.6 (slice), sign-off
+     - 0
+     - +1.1 at FF (top), +11.9 (slice), sign-off
+     - \-
+     - 0 (router), drc pass
+     - 40,368 routed (top), same files as the e6d346f database
+     - unchanged

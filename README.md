@@ -11,20 +11,18 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 
 ![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco.png)
 
-**Status: both levels pass sign-off on the working build; the clean-checkout
-run is not finished.** The slice gives SIGNOFF PASS with signoff 1.6d on its
-unchanged database (runs/reports/wcd_slice_signoff_9ec07b1.txt). The top's
-scripted ECO (`make top-eco`: eco.tcl, then eco_skew.tcl, then the flow's final
-report and GDS merge) on the routed top of the fe30483 flow gives
-SIGNOFF PASS (runs/reports/almond_wcd_signoff_e6d346f.txt, record
-runs/almond_wcd_eco.rst). That ECO database was made by running the stage's
-two scripts one after the other by hand on the same base, with the scripts of
-commit e6d346f; one `make top-eco` has not yet run them as one stage. A
-`make signoff` from a clean checkout (commit 1f05607, empty build folder) has
-rebuilt the slice through its ECO and views with the same netlist, SPEF and
-views as the signed-off build, and the top to its final stage with the same
-netlist as the base of the signed-off ECO; it was stopped as its top-eco
-stage began and is not complete.
+**Status: release 1.0 (commit 4acdb43) is signed off at both levels.** In a
+clean checkout with an empty build folder, `make signoff` gave SIGNOFF PASS on
+the slice (29 passed) and on the top (30 passed), and all eight own checks
+passed. `make handoff` and `signoff run --release` on each level followed,
+and both release runs passed once the top's was run after the slice's sign-off
+had ended (runs/release_4acdb43.rst). That `make signoff` ran in two parts in
+the same folder: it began at commit 1f05607, was stopped at the top's ECO, and
+was continued at 4acdb43, whose content-hashed stage stamps kept every stage
+up to the top's final stage. The release's netlists, views, DEF, SPEF and IR
+results are the same files as those of the working build that the figures
+below first came from, and both of its sign-off runs gave the same figures
+(all 106 of the top's and 98 of the slice's, run times aside).
 
 ## Targets and results
 
@@ -129,43 +127,61 @@ On the working build at commit baa4e83, `make handoff` wrote 29 files
 (701 MB) from the ECO databases of both levels, with both sign-off verdicts
 PASS in its manifest, and its GDS check passed 3 of 3 (eight `wcd_slice`
 instances, each with 353,436 shapes and 144 child cells):
-runs/reports/handoff_baa4e83.txt. It has not run from a clean checkout.
+runs/reports/handoff_baa4e83.txt. In the release's clean checkout (commit
+4acdb43) it wrote the same 29 files from the release databases, with the same
+netlists, views and IR results: runs/reports/handoff_clean_4acdb43.txt.
 
 You can check the copied files against the manifest with
 `cd build/handoff && awk '!/^#/ {print $3 "  " $1}' MANIFEST.txt | sha256sum -c`.
 The document "Almond-WCD integration notes" describes the outline, pins,
 bumps, power, clocks, scan and BIST.
 
+## Release 1.0
+
+Release 1.0 is commit 4acdb43. Its run record is runs/release_4acdb43.rst.
+
+| Step (clean checkout, empty build folder) | Result | Report |
+|---|---|---|
+| `make signoff`, slice | SIGNOFF PASS wcd_slice: 29 passed | runs/reports/release_signoff_4acdb43.txt |
+| `make signoff`, top | SIGNOFF PASS almond_wcd: 30 passed | runs/reports/release_signoff_4acdb43.txt |
+| `make signoff`, own checks | 8 passed, 0 failed (scan shift 4 + 36 chains, four-state reset, BIST with a planted fault, flat timing 12 of 12, design figures) | runs/reports/release_signoff_4acdb43.txt |
+| `make handoff` | 29 files, GDS check 3 of 3 | runs/reports/handoff_clean_4acdb43.txt |
+| `signoff run --release`, slice | SIGNOFF PASS wcd_slice: 29 passed | runs/reports/wcd_slice_signoff_release_clean_4acdb43.txt |
+| `signoff run --release`, top | SIGNOFF PASS almond_wcd: 30 passed (second try) | runs/reports/almond_wcd_signoff_release_clean_4acdb43.txt |
+
+The second part of `make signoff` took 3 h 30 min on 8 threads (the top ECO
+1 h 47 min of it), the first part 5 h 37 min up to the top's final stage. A
+first `signoff run --release` on the top, started while `make signoff` was
+still writing the slice's sign-off folder, stopped in `power`, `ir` and
+`levels` for want of the slice's report and failed `record`; it is kept as
+runs/reports/almond_wcd_signoff_release_clean_4acdb43_try1.txt.
+
+The release's `make top-eco` ran the ECO's two scripts (`eco.tcl`, then `eco_skew.tcl`)
+as one stage for the first time and made the same edits, line for line in its
+log, as the hand-run scripts that made the working build's signed-off
+database; the final netlist, DEF and SPEF body are the same files.
+
 ## Open
 
-- Release: no clean-checkout `make signoff` and `make handoff` has finished.
-  A clean checkout of commit 1f05607 with an empty build folder was started
-  with `make signoff`. It rebuilt the slice through its ECO and views in
-  3 h 25 min, with another 8-thread run beside it, with the same netlists,
-  SPEF bodies and views as the build that sign-off read, and the top up to its
-  final stage with the same placed and tree databases and the same final
-  netlist (runs/clean_run_1f05607.rst; the slice's GDS carries its write
-  date, and its routed and final databases and the top's global-route
-  database differ for a reason not traced). It was stopped by hand as its
-  top-eco stage began, 5 h 37 min in. Its commit predates the top ECO's
-  changes (9ec07b1, e6d346f), so its top-eco stage must run from a later
-  commit. The whole run takes more than 7 hours on 8 threads, so it is to be
-  continued from the same folder, whose stage stamps keep the finished stages.
-- `signoff run --release` has run on the slice of the working build (commit
-  e98becd, the same database): SIGNOFF PASS, 29 passed
-  (runs/reports/wcd_slice_signoff_release_e98becd.txt). It has not run on the
-  top, and neither level has had it from a clean checkout.
-- The top's signed-off database was made by the stage's two scripts
-  (`eco.tcl`, then `eco_skew.tcl`, with the flow's final report and GDS merge)
-  run one after the other by hand on the routed top of the fe30483 flow, not
-  by one `make top-eco`. The scripts are those of commit e6d346f. The record
-  "almond_wcd ECO on the routed top" gives the five tries and their figures.
+- The release's `make signoff` ran in two parts in one folder (begun at
+  commit 1f05607, continued at 4acdb43), not in one invocation from an empty
+  folder; a single run takes about 9 hours on 8 threads.
+- At a release, sign-off's mutants check counts the design's own bench alone,
+  and the top's control draw then has a fourth survivor, mutant 110
+  (`~cmd_valid` stuck at 1 in `u_host_if.idle`). Only the maintenance-entry
+  sweep catches it, which runs as an extra bench because the main bench holds
+  at most twelve runs. The check still passes its bar (90.0% of the control
+  draw by the bench alone, in the `make signoff` run). Folding the
+  sweep into one of the main bench's runs is the remedy, not yet done.
+- The top's M9 straps run 9 nm past the south and north die edges (y from
+  -0.009 to 379.089 um in the ECO database). Sign-off passes; the integration
+  notes tell the integrator. The cause in the grid script is not traced.
 - Hold at FF is +1.1 ps at the top (sign-off and flat timing): met, with
   little margin.
 - The top ECO's detailed routing takes about 29 minutes a pass with the
   tree's spacing rules kept from M3 up (2 h 28 min for two rounds), against 9
   minutes with the rules off; with them off, rerouted nets beside the clock
-  wires moved port skew.
+  wires moved port skew. The release's whole ECO stage took 1 h 47 min.
 - The skew step measures port registers from their own mean, where sign-off
   and the design figures take the mean of all registers on the clock (about
   15 ps earlier).
@@ -186,9 +202,6 @@ bumps, power, clocks, scan and BIST.
   6f56978 and 1f05607). The closing lines of the two tree hooks (repair,
   legalization, reports) and two walks within `scripts/clock_report.tcl`
   still repeat each other.
-- The integration notes' latency table gives the top's final figures, but
-  their other tables (port timing, power) still come from the top's run at
-  commit 1588f2b.
 - The top's own logic is well over its cell estimate, most of it in the commit
   table.
 
