@@ -213,7 +213,10 @@ bist               ``BIST_START`` refused and flagged outside maintenance and du
                    core cycles (march and bank clear) after the ``BIST_START``
                    write's ``reg_ack``. In the first, which stays in maintenance,
                    ``peer_rx_ready`` must already be high then, because the clear
-                   is over.
+                   is over. Last, seven offsets of the ``maintenance_entry``
+                   sweep around the fall of ``host_cmd_ready`` (the command
+                   presented 1 to 8 core cycles after ``reg_req``) in both
+                   halves of a core cycle, with the same checks.
 maintenance_entry  After a pause with the commit table empty, one insert is presented
                    at each of 17 offsets, one core cycle apart, from about 2 core
                    cycles before to 15 after ``reg_req`` rises for a ``CONTROL``
@@ -651,5 +654,8 @@ figures.
 With ``--release``, sign-off counts the main bench alone and leaves out the
 extra bench of the maintenance-entry sweep, so the top's control draw has a
 fourth survivor, mutant 110 (``~cmd_valid`` stuck at 1 in ``u_host_if.idle``),
-which only that sweep catches. The check still passes its bar. Folding the
-sweep into one of the main bench's twelve runs would close it.
+which only that sweep caught in release 1.0. The ``bist`` run now ends with the
+fourteen cases of the sweep next to the fall of ``host_cmd_ready``, which the
+main bench holds within its twelve runs. A copy of the RTL with that mutant
+fails the ``bist`` run with 20 errors (a command's record never sent, then
+answered with the wrong status).

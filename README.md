@@ -166,13 +166,18 @@ database; the final netlist, DEF and SPEF body are the same files.
 - The release's `make signoff` ran in two parts in one folder (begun at
   commit 1f05607, continued at 4acdb43), not in one invocation from an empty
   folder; a single run takes about 9 hours on 8 threads.
-- At a release, sign-off's mutants check counts the design's own bench alone,
-  and the top's control draw then has a fourth survivor, mutant 110
-  (`~cmd_valid` stuck at 1 in `u_host_if.idle`). Only the maintenance-entry
-  sweep catches it, which runs as an extra bench because the main bench holds
-  at most twelve runs. The check still passes its bar (90.0% of the control
-  draw by the bench alone, in the `make signoff` run). Folding the
-  sweep into one of the main bench's runs is the remedy, not yet done.
+- In release 1.0, sign-off's mutants check at `--release` counts the design's
+  own bench alone, and the top's control draw had a fourth survivor, mutant
+  110 (`~cmd_valid` stuck at 1 in `u_host_if.idle`), which only the
+  maintenance-entry sweep (an extra bench) caught. After the release, the
+  `bist` run of the main bench ends with the fourteen sweep cases next to the
+  fall of `host_cmd_ready`; sign-off's mutants check (`--only
+  bench,coverage,mutants`) then names `test=bist` as catching mutant 110, and
+  the control draw by the bench alone rose from 90.0% to 95.0%
+  (runs/reports/almond_wcd_mutants_bist_entry.txt). `make ci` passed with the
+  change in 17 min 44 s, with the slice's flow stages reused from the local
+  build folder (runs/reports/ci_bist_entry.txt). No whole `--release` run has
+  been made since the change.
 - The top's M9 straps run 9 nm past the south and north die edges (y from
   -0.009 to 379.089 um in the ECO database). Sign-off passes; the integration
   notes tell the integrator. The cause in the grid script is not traced.
