@@ -191,8 +191,12 @@ What failed or was not checked
   maintenance-entry sweep catches it, and that sweep runs as an extra bench
   because the main bench holds at most twelve runs. The check passes its bar
   (90.0% of the control draw by the bench alone, as the ``make signoff`` run
-  reports). The remedy is to fold the sweep into one of the
-  main bench's runs.
+  reports). After the release, commit 340dd3f ends the main bench's ``bist``
+  run with the fourteen sweep cases next to the fall of ``host_cmd_ready``.
+  ``signoff run --release`` on the top at that commit, on the working build's
+  databases (the same files as the release's), then gave SIGNOFF PASS with
+  survivors 1, 12 and 97 only
+  (runs/reports/almond_wcd_signoff_release_340dd3f.txt).
 * The top's drc check drew 578 of the die's 2,888 windows, as in every top run.
 * ``make signoff`` ran in two parts, as described above, not in one invocation
   from an empty folder.

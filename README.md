@@ -176,8 +176,11 @@ database; the final netlist, DEF and SPEF body are the same files.
   the control draw by the bench alone rose from 90.0% to 95.0%
   (runs/reports/almond_wcd_mutants_bist_entry.txt). `make ci` passed with the
   change in 17 min 44 s, with the slice's flow stages reused from the local
-  build folder (runs/reports/ci_bist_entry.txt). No whole `--release` run has
-  been made since the change.
+  build folder (runs/reports/ci_bist_entry.txt). `signoff run --release` on
+  the top at commit 340dd3f, on the working build's databases (the same files
+  as the release's), gave SIGNOFF PASS, 30 passed, with survivors 1, 12 and 97
+  only (runs/reports/almond_wcd_signoff_release_340dd3f.txt). This item is
+  closed for the next release; release 1.0 itself carries the survivor.
 - The top's M9 straps run 9 nm past the south and north die edges (y from
   -0.009 to 379.089 um in the ECO database). Sign-off passes; the integration
   notes tell the integrator. The cause in the grid script is not traced.
