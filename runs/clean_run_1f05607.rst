@@ -85,5 +85,7 @@ the checkout moved to the final commit: the stage stamps hash their inputs'
 content, so every stage up to the top's global routing is kept and the top's
 detailed routing, final stage, ECO and both sign-off runs follow.
 
-The run went on in the same folder at commit 4acdb43 and gave release 1.0:
-record "Release 1.0 from a clean checkout, 4acdb43".
+The run went on in the same folder at commit 4acdb43 and gave release 1.0
+(record "Release 1.0 from a clean checkout, 4acdb43"). Its stamps kept every
+stage up to the top's final stage, so only the top ECO and the later steps ran
+there.

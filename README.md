@@ -12,7 +12,7 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 ![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco.png)
 
 **Status: release 1.0 (commit 4acdb43) is signed off at both levels.** In a
-clean checkout with an empty build folder, `make signoff` gave SIGNOFF PASS on
+clean checkout that started from an empty build folder, `make signoff` gave SIGNOFF PASS on
 the slice (29 passed) and on the top (30 passed), and all eight own checks
 passed. `make handoff` and `signoff run --release` on each level followed,
 and both release runs passed once the top's was run after the slice's sign-off
