@@ -42,6 +42,7 @@ export CORE_AREA = 0 0 700 350
 export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_trim.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -26,7 +26,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/almond_wcd/base
 
 TOP_CONFIG = $(TOP_FLOW_DIR)/config.mk
 TOP_SLICE_VIEWS = $(SLICE_VIEWS)/wcd_slice.lef $(SLICE_VIEWS)/wcd_slice_slow.lib $(SLICE_VIEWS)/wcd_slice_fast.lib
-TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,outline.tcl footprint.tcl macro_place.tcl pdn.tcl) \
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW_DIR)/,outline.tcl footprint.tcl macro_place.tcl pdn.tcl pdn_trim.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl
 # clock_tools.tcl sources the port register search and the driver search
 TOP_CLOCK_TOOLS = $(TOP_FLOW_DIR)/clock_tools.tcl $(TOP_ROOT)/flow/common/port_registers.tcl \
