@@ -479,10 +479,15 @@ if {[llength $hold_ends]} {
   }
 }
 
-# Classify the hold cells by the path each serves
-proc forward_ends {iterm} {
-  set ends {}
-  set pending [list [$iterm getNet]]
+# Walk the combinational logic from a net to the registers, slices and ports
+# that end it: forward through each cell's inputs to its outputs, or backward
+# from its outputs to its inputs, over at most 400 nets. Returns what ended
+# the walk in the order met: {port NAME} for a port on a net, {pin ITERM} for
+# a register or slice pin (an input going forward, an output going backward).
+proc walk_to_registers {net direction} {
+  set forward [expr {$direction eq "forward"}]
+  set stops {}
+  set pending [list $net]
   set seen {}
   set visited 0
   while {[llength $pending] && $visited < 400} {
@@ -491,18 +496,32 @@ proc forward_ends {iterm} {
     if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
     dict set seen [$net getId] 1
     incr visited
-    foreach bterm [$net getBTerms] { dict set ends "port [$bterm getName]" 1 }
-    foreach sink [$net getITerms] {
-      if {![$sink isInputSignal]} continue
-      set inst [$sink getInst]
+    foreach bterm [$net getBTerms] { lappend stops [list port [$bterm getName]] }
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master isSequential] || [$master isBlock]} {
-        dict set ends "[$inst getName]/[[$sink getMTerm] getName]" 1
+        lappend stops [list pin $iterm]
         continue
       }
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal]} { lappend pending [$out getNet] }
+      foreach next [$inst getITerms] {
+        if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} { lappend pending [$next getNet] }
       }
+    }
+  }
+  return $stops
+}
+
+# Classify the hold cells by the path each serves
+proc forward_ends {iterm} {
+  set ends {}
+  foreach stop [walk_to_registers [$iterm getNet] forward] {
+    lassign $stop kind what
+    if {$kind eq "port"} {
+      dict set ends "port $what" 1
+    } else {
+      dict set ends "[[$what getInst] getName]/[[$what getMTerm] getName]" 1
     }
   }
   return [dict keys $ends]
@@ -512,31 +531,14 @@ proc forward_ends {iterm} {
 proc earliest_start {iterm} {
   set best ""
   set best_arrival 1e30
-  set pending [list [$iterm getNet]]
-  set seen {}
-  set visited 0
-  while {[llength $pending] && $visited < 400} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    incr visited
-    foreach source [$net getITerms] {
-      if {![$source isOutputSignal]} continue
-      set inst [$source getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
-        set pin [sta_pin $source]
-        set arrival [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
-        if {$arrival < $best_arrival} {
-          set best [$inst getName]
-          set best_arrival $arrival
-        }
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} { lappend pending [$input getNet] }
-      }
+  foreach stop [walk_to_registers [$iterm getNet] backward] {
+    lassign $stop kind source
+    if {$kind ne "pin"} continue
+    set pin [sta_pin $source]
+    set arrival [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+    if {$arrival < $best_arrival} {
+      set best [[$source getInst] getName]
+      set best_arrival $arrival
     }
   }
   return $best
