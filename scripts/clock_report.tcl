@@ -21,14 +21,9 @@ set long_wire_um 150.0
 # Load the libraries, the routed top and sign-off's parasitics
 if {[[ord::get_db] getChip] eq "NULL"} {
   set library_folder /opt/orfs/flow/platforms/asap7/lib/NLDM
+  source [file join $root scripts asap7_libraries.tcl]
   suppress_message STA 1212
-  foreach flavour {LVT SLVT} {
-    foreach part {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [lsort [glob $library_folder/asap7sc7p5t_${part}_${flavour}_${corner}_nldm_2*.lib*]] 0]
-    }
-  }
-  read_liberty $library_folder/fakeram_256x128.lib
-  read_liberty $library_folder/fakeregfile_64x64.lib
+  read_asap7_libraries $library_folder $corner {LVT SLVT}
   read_liberty $slice_lib
   read_db $odb_file
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]

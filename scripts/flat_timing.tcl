@@ -3,6 +3,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set library_folder $flow_home/platforms/asap7/lib/NLDM
+source [file join [file dirname [info script]] asap7_libraries.tcl]
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set slice_netlist $::env(FLAT_SLICE_NETLIST)
 set build $::env(FLAT_BUILD)
@@ -30,17 +31,7 @@ if {[info exists ::env(FLAT_JOB)]} {
     }
   }
   unset text
-  foreach flavour $flavours {
-    foreach part {AO INVBUF OA SEQ SIMPLE} {
-      set found [lsort [glob -nocomplain $library_folder/asap7sc7p5t_${part}_${flavour}_${corner}_nldm_2*.lib*]]
-      if {![llength $found]} {
-        error "no $part $flavour library for $corner"
-      }
-      read_liberty [lindex $found 0]
-    }
-  }
-  read_liberty $library_folder/fakeram_256x128.lib
-  read_liberty $library_folder/fakeregfile_64x64.lib
+  read_asap7_libraries $library_folder $corner $flavours
   puts "flavours: $flavours"
 
   # Link the top with the slice netlist in every copy

@@ -3,6 +3,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set library_folder $flow_home/platforms/asap7/lib/NLDM
+source [file join [file dirname [info script]] asap7_libraries.tcl]
 set corner $::env(CORR_CORNER)
 set top_netlist $::env(CORR_TOP_NETLIST)
 set top_spef $::env(CORR_TOP_SPEF)
@@ -10,17 +11,7 @@ set slice_view [expr {[info exists ::env(CORR_SLICE_LIB)] ? $::env(CORR_SLICE_LI
 sta::set_thread_count 2
 
 # Read the cell libraries of the corner
-foreach flavour {LVT SLVT} {
-  foreach part {AO INVBUF OA SEQ SIMPLE} {
-    set found [lsort [glob -nocomplain $library_folder/asap7sc7p5t_${part}_${flavour}_${corner}_nldm_2*.lib*]]
-    if {![llength $found]} {
-      error "no $part $flavour library for $corner"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-read_liberty $library_folder/fakeram_256x128.lib
-read_liberty $library_folder/fakeregfile_64x64.lib
+read_asap7_libraries $library_folder $corner {LVT SLVT}
 
 # Link the top with the slice view or with the slice netlist
 if {$slice_view ne ""} {
