@@ -22,7 +22,7 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_IR_FILES = $(foreach rail,VDD VSS,$(rail).voltage.csv $(rail).current.csv $(rail).log)
 
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_TOP_RESULTS)/,6_final.gds 6_final.v) \
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_TOP_RESULTS)/,6_final.gds 6_final.def 6_final.v) \
   $(addprefix $(HANDOFF_SLICE_RESULTS)/,6_final.v wcd_slice.lef wcd_slice_slow.lib wcd_slice_typical.lib wcd_slice_fast.lib) \
   constraints/almond_wcd.sdc constraints/wcd_slice.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef $(HANDOFF_SLICE_SIGNOFF)/parasitics/$(corner).spef) \
@@ -60,9 +60,14 @@ handoff:
 	done; \
 	if [ $$missing -gt 0 ]; then echo "handoff: $$missing inputs missing, nothing written"; exit 1; fi
 
-# Check that the slices are merged into the top's stream
+# Check that the slices are merged into the top's stream, and that no shape of
+# the top and no placed cell lies outside the die or in the notch (the DEF's
+# placement blockage). 235/0 is the die-area marker of the platform's layer map
+# and 31/0 the layer that the stream-out gives the placement blockage; neither
+# is a mask layer.
 	$(HANDOFF_PYTHON) scripts/handoff_gds_check.py --top almond_wcd --block wcd_slice --count 8 \
-	  --allow-empty 'fake*' $(HANDOFF_TOP_RESULTS)/6_final.gds
+	  --allow-empty 'fake*' --die-def $(HANDOFF_TOP_RESULTS)/6_final.def --cut-placement-blockages \
+	  --marker-layer 235/0 --marker-layer 31/0 $(HANDOFF_TOP_RESULTS)/6_final.gds
 
 	rm -rf $(HANDOFF_STAGING)
 	mkdir -p $(HANDOFF_STAGING)/almond_wcd $(HANDOFF_STAGING)/wcd_slice
