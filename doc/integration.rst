@@ -13,7 +13,11 @@ Both levels pass sign-off: the slice on its database of commit bc1665f
 (sign-off run at commit e6d346f, run record "almond_wcd ECO on the routed top").
 Release 1.0 (commit 4acdb43), built from a clean checkout, has the same
 netlists, views, parasitics and IR results as the databases that the figures
-below come from, so they hold for it too. Every
+below come from, so they hold for it too. Commit 2ab858e cuts the top's M9
+supply straps back to the die edge (see Keep-outs). The top rebuilt from its
+floorplan with that change has the same netlist, placement, signal wiring,
+parasitics and ECO edits, and its sign-off gave the same figures (run record
+"Top M9 straps cut back to the die, commit 2ab858e"). Every
 figure below names the run that it comes from. The top's figures come from its
 sign-off run at commit e6d346f on its ECO database, from that database itself,
 or from the own checks on the e6d346f netlists (the top's ECO netlist with the
@@ -30,7 +34,8 @@ Hand-off views
 You build the views with ``make handoff`` from the checkout's root. The target
 reads the final databases of both levels and the results of their last
 sign-off runs, checks with KLayout that the top's GDS holds eight instances of
-``wcd_slice`` with their wiring and cells, and writes ``build/handoff``. Any
+``wcd_slice`` with their wiring and cells and that no shape of the top and no
+placed cell lies outside the die or in the notch, and writes ``build/handoff``. Any
 missing input stops it before anything is written. Nothing in the folder is
 kept in the repository.
 
@@ -171,9 +176,10 @@ straps of the lanes and of the peer port register column reach the die edge.
 In the top's ECO database of commit e6d346f, standard cells sit as close as
 1 um to the outer edges and the notch's west edge, and 0.27 um to the notch's
 south edge. A neighbour must therefore keep its own shapes at least the
-layer's spacing from the outline. The M9 straps also run 9 nm past the south
-and north die edges (y from -0.009 to 379.089 um in the same database), so on
-M9 count that spacing from the straps' ends.
+layer's spacing from the outline. From commit 2ab858e on, the M9 straps end on
+the south and north die edges. In release 1.0 they run 9 nm past those edges
+(y from -0.009 to 379.089 um), so with release 1.0's GDS count the M9 spacing
+from the straps' ends.
 
 Supply, bumps and power
 =======================

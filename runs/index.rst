@@ -192,3 +192,15 @@ macro is an estimate. A dash means the stage was not reached.
      - 0 (router), drc pass
      - 40,368 routed (top), same files as the e6d346f database
      - unchanged
+   * - :doc:`almond_wcd_m9_trim`
+     - 2ab858e (top from its floorplan on the working build, slice reused;
+       sign-off at f408138)
+     - sign-off, SIGNOFF PASS (30 passed), own checks 8 of 8, make handoff
+       with the GDS check 4 of 4
+     - +8.8 (sign-off)
+     - 0
+     - +1.1 at FF, +5.8 at SS (sign-off)
+     - \-
+     - 0 (router), drc pass
+     - 40,368 routed, same netlist as the e6d346f database
+     - unchanged; M9 straps end on the die edge

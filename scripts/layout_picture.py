@@ -1,8 +1,9 @@
 # Layout picture from a DEF
 #
 # Run with $PYTHON_EXE (it has the klayout module). DEF, PNG, WIDTH and HEIGHT
-# come from the environment; HIDE lists layer name prefixes to leave out, and
-# EXTRA_LEFS names LEF files beyond the platform's (a slice abstract at the top).
+# come from the environment; HIDE lists layer name prefixes to leave out,
+# EXTRA_LEFS names LEF files beyond the platform's (a slice abstract at the top),
+# and ZOOM ("x0 y0 x1 y1" in um) draws that window instead of the whole layout.
 
 import os
 
@@ -36,6 +37,10 @@ for layer in view.each_layer():
         layer.visible = False
 
 # Save the picture
-view.zoom_fit()
+zoom = os.environ.get("ZOOM", "").split()
+if zoom:
+    view.zoom_box(db.DBox(*[float(value) for value in zoom]))
+else:
+    view.zoom_fit()
 view.save_image(os.environ["PNG"], int(os.environ.get("WIDTH", "900")), int(os.environ.get("HEIGHT", "1260")))
 print("layout_picture: wrote", os.environ["PNG"])

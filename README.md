@@ -11,7 +11,17 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 
 ![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco.png)
 
-**Status: release 1.0 (commit 4acdb43) is signed off at both levels.** In a
+**Status: both levels are signed off at the current commit, and release 1.0
+(commit 4acdb43) is signed off at both levels.** After the release, commit
+2ab858e cut the top's M9 supply straps back to the die edge (they ran 9 nm past
+it). The top was rebuilt from its floorplan with that change on the working
+build: its netlist, placement, signal wiring, SPEF and ECO edits came out the
+same as the release's, and its whole sign-off run at commit f408138 gave
+SIGNOFF PASS, 30 passed, with the same figures as before; all eight own checks
+passed on its netlists, and `make handoff` passed its GDS check, now 4 of 4
+with the outline item (runs/almond_wcd_m9_trim.rst). That rebuild ran only the
+top and reused the slice; no clean-checkout run has been made since the
+release. In a
 clean checkout that started from an empty build folder, `make signoff` gave SIGNOFF PASS on
 the slice (29 passed) and on the top (30 passed), and all eight own checks
 passed. `make handoff` and `signoff run --release` on each level followed,
@@ -54,7 +64,12 @@ passes `ir` with ideal supplies at its pins. The top's figures come from the
 whole sign-off run on commit e6d346f (runs/reports/almond_wcd_signoff_e6d346f.txt)
 and the own checks on the same database; the slice's from its whole run with
 signoff 1.6d on commit 9ec07b1 (runs/reports/wcd_slice_signoff_9ec07b1.txt),
-which read the same database as the run on 9c836bc.
+which read the same database as the run on 9c836bc. The top rebuilt with its
+M9 straps cut back (commit 2ab858e) gave every figure of this table again in
+its sign-off run at commit f408138 (runs/reports/almond_wcd_signoff_f408138.txt)
+and in the own checks on its netlists; of sign-off's 106 figures only the
+worst IR drop (1.5591% to 1.5593%), a count of unjudged stock DRC markers, the
+bench's longest run and a run time changed (runs/almond_wcd_m9_trim.rst).
 
 ## RTL freeze
 
@@ -102,7 +117,8 @@ the final databases of both levels and the results of their sign-off runs. It
 builds nothing itself, so run `make signoff` (or the flow and sign-off runs of
 each level) first. Before it copies anything, it checks that every input is
 there and, with KLayout, that the top's GDS holds eight instances of
-`wcd_slice` with their wiring and cells. If a check fails, the target stops and
+`wcd_slice` with their wiring and cells and that nothing of the top lies
+outside the die or in the notch. If a check fails, the target stops and
 an existing `build/handoff` is left as it was.
 
 | File in `build/handoff` | Contents |
@@ -130,6 +146,10 @@ instances, each with 353,436 shapes and 144 child cells):
 runs/reports/handoff_baa4e83.txt. In the release's clean checkout (commit
 4acdb43) it wrote the same 29 files from the release databases, with the same
 netlists, views and IR results: runs/reports/handoff_clean_4acdb43.txt.
+Since commit f408138 the GDS check has a fourth item, outline, which fails if
+a shape of the top or a placed cell lies outside the die or in the notch; it
+fails on release 1.0's GDS (the M9 strap ends) and passes on the rebuilt top,
+where `make handoff` wrote the same 29 files: runs/reports/handoff_f408138.txt.
 
 You can check the copied files against the manifest with
 `cd build/handoff && awk '!/^#/ {print $3 "  " $1}' MANIFEST.txt | sha256sum -c`.
@@ -181,9 +201,13 @@ database; the final netlist, DEF and SPEF body are the same files.
   as the release's), gave SIGNOFF PASS, 30 passed, with survivors 1, 12 and 97
   only (runs/reports/almond_wcd_signoff_release_340dd3f.txt). This item is
   closed for the next release; release 1.0 itself carries the survivor.
-- The top's M9 straps run 9 nm past the south and north die edges (y from
-  -0.009 to 379.089 um in the ECO database). Sign-off passes; the integration
-  notes tell the integrator. The cause in the grid script is not traced.
+- Release 1.0's top GDS has its M9 straps 9 nm past the south and north die
+  edges (y from -0.009 to 379.089 um). pdngen extends the straps of its pin
+  layer to a boundary that takes in half the width of the followpin rails;
+  since commit 2ab858e a post-grid hook cuts them back to the die, and the
+  hand-off's GDS check fails on any shape outside the die
+  (runs/almond_wcd_m9_trim.rst). Closed for the current commit; release 1.0
+  itself keeps the overhang, which the integration notes state.
 - Hold at FF is +1.1 ps at the top (sign-off and flat timing): met, with
   little margin.
 - The top ECO's detailed routing takes about 29 minutes a pass with the
@@ -207,9 +231,14 @@ database; the final netlist, DEF and SPEF body are the same files.
   `flow/common/eco_tools.tcl`, the port register search by the tree hook, the
   design figures and the clock report in `flow/common/port_registers.tcl`, and
   the driver search by every hook in `flow/common/net_tools.tcl` (commits
-  6f56978 and 1f05607). The closing lines of the two tree hooks (repair,
-  legalization, reports) and two walks within `scripts/clock_report.tcl`
-  still repeat each other.
+  6f56978 and 1f05607). After the release, one walk in
+  `scripts/clock_report.tcl` serves both of its searches, and one procedure
+  (`scripts/asap7_libraries.tcl`) reads a corner's views for flat timing, the
+  view correlation and the clock report; each script gave the same output as
+  before on the release databases. The closing lines of the two tree hooks
+  (repair, legalization, reports) and the last lines of the two ECO scripts
+  still repeat each other: a change to either is an input of both levels'
+  clock-tree or ECO stages, and reruns both levels.
 - The top's own logic is well over its cell estimate, most of it in the commit
   table.
 
