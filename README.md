@@ -11,17 +11,22 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 
 ![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco.png)
 
-**Status: both levels are signed off at the current commit, and release 1.0
-(commit 4acdb43) is signed off at both levels.** After the release, commit
-2ab858e cut the top's M9 supply straps back to the die edge (they ran 9 nm past
-it). The top was rebuilt from its floorplan with that change on the working
-build: its netlist, placement, signal wiring, SPEF and ECO edits came out the
-same as the release's, and its whole sign-off run at commit f408138 gave
-SIGNOFF PASS, 30 passed, with the same figures as before; all eight own checks
-passed on its netlists, and `make handoff` passed its GDS check, now 4 of 4
-with the outline item (runs/almond_wcd_m9_trim.rst). That rebuild ran only the
-top and reused the slice; no clean-checkout run has been made since the
-release. In a
+**Status: the top is signed off at commit f408138 (later commits change
+documents and the picture script only), the slice by its whole run of release 1.0 (since then only the
+testbench, which both levels share, has changed: `make ci` ran the slice's
+bench, coverage and mutants checks with it and they passed), and release 1.0 (commit 4acdb43) is signed off
+at both levels.** After the release, commit 2ab858e cut the top's M9 supply straps
+back to the die edge (they ran 9 nm past it). The top was rebuilt from its
+floorplan with that change on the working build: its netlist, placement,
+signal wiring, SPEF and ECO edits came out the same as the release's, and its
+whole sign-off run at commit f408138 gave SIGNOFF PASS, 30 passed, with 101 of
+its 106 figures unchanged and the rest as listed below the table; all eight
+own checks passed on its netlists, and `make handoff` passed its GDS check,
+now 4 of 4 with the outline item (runs/almond_wcd_m9_trim.rst). That rebuild
+ran only the top and reused the slice and its sign-off run; no clean-checkout
+run and no `signoff run --release` have been made since the release.
+
+Release 1.0: in a
 clean checkout that started from an empty build folder, `make signoff` gave SIGNOFF PASS on
 the slice (29 passed) and on the top (30 passed), and all eight own checks
 passed. `make handoff` and `signoff run --release` on each level followed,
