@@ -30,7 +30,9 @@ and the extent of each layer's VDD straps was read back:
 
 So pdngen extends the straps of its pin layer to the grid's boundary, and with
 followpin rails in the same grid that boundary lies half a rail width (9 nm,
-the rails are 18 nm wide) outside the die. The source of pdngen was not read.
+the rails are 18 nm wide) outside the die. This is inferred from the three
+grids: pdngen's source was read only in part, and the line that sets that
+boundary was not found.
 No other layer reached past the die, and the slice's final database has no
 supply shape outside its die.
 
@@ -39,7 +41,8 @@ Fix
 
 A post-grid hook, ``flow/almond_wcd/pdn_trim.tcl`` (``POST_PDN_TCL``), cuts
 every M9 strap and every M9 pin box of VDD and VSS back to the die after
-pdngen. A box of a pin is rebuilt on a new pin in the old order. The hook then
+pdngen. A pin with such a box is rebuilt as a new pin with all its boxes, cut
+back, in their old order. The hook then
 stops the stage if any supply strap or pin box of either net still lies
 outside the die, or if no M9 strap reached past it (the grid would then not be
 the expected one). No signal layer reaches M9 (``MAX_ROUTING_LAYER`` is M7),

@@ -208,7 +208,8 @@ database; the final netlist, DEF and SPEF body are the same files.
   closed for the next release; release 1.0 itself carries the survivor.
 - Release 1.0's top GDS has its M9 straps 9 nm past the south and north die
   edges (y from -0.009 to 379.089 um). pdngen extends the straps of its pin
-  layer to a boundary that takes in half the width of the followpin rails;
+  layer to a boundary that takes in half the width of the followpin rails
+  (inferred from three trial grids);
   since commit 2ab858e a post-grid hook cuts them back to the die, and the
   hand-off's GDS check fails on any shape outside the die
   (runs/almond_wcd_m9_trim.rst). Closed for the current commit; release 1.0
