@@ -216,3 +216,11 @@ What this run does not show
 * It rebuilt the top alone, on the working build, and reused the slice and
   its views. No clean-checkout run has been made at this commit.
 * ``signoff run --release`` was not run at this commit.
+
+Continuous integration
+======================
+
+``make ci`` at commit 43ad568, on this machine with the slice's flow stages
+reused from the local build folder, passed 12 of 12 steps in 18 min 53 s
+(runs/reports/ci_43ad568.txt). It does not run the top's floorplan, so the
+hook is not part of it.
