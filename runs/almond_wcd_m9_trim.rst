@@ -130,8 +130,10 @@ Sign-off
 
 ``signoff run signoff/almond_wcd.toml -j 8 --out build/signoff/almond_wcd``
 at commit f408138 (signoff 1.6d), 01:46 to 02:37 UTC, on the rebuilt ECO
-database and the slice's sign-off report of its last run (the slice was not
-changed). Its full output is runs/reports/almond_wcd_signoff_f408138.txt:
+database and the slice's sign-off report of its last run. The slice's layout
+and views were not changed; the testbench that both levels share changed at
+commit 340dd3f, and ``make ci`` ran the slice's bench, coverage and mutants
+checks with it (see Continuous integration). Its full output is runs/reports/almond_wcd_signoff_f408138.txt:
 
 .. code-block:: text
 
@@ -158,7 +160,7 @@ five that differ:
    * - ``ir_drop_mv``
      - 10.914
      - 10.915
-     - the same
+     - the shorter M9 straps
    * - ``bench_max_cycles``
      - 76,031
      - 105,383

@@ -12,11 +12,12 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 ![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco.png)
 
 **Status: the top is signed off at commit f408138 (later commits change
-documents and the picture script only), the slice by its whole run of release 1.0 (since then only the
-testbench, which both levels share, has changed: `make ci` ran the slice's
-bench, coverage and mutants checks with it and they passed), and release 1.0 (commit 4acdb43) is signed off
-at both levels.** After the release, commit 2ab858e cut the top's M9 supply straps
-back to the die edge (they ran 9 nm past it). The top was rebuilt from its
+documents and the picture script only), the slice by its whole run of release
+1.0 (since then only the testbench, which both levels share, has changed:
+`make ci` ran the slice's bench, coverage and mutants checks with it and they
+passed), and release 1.0 (commit 4acdb43) is signed off at both levels.**
+After the release, commit 2ab858e cut the top's M9 supply straps back to the
+die edge (they ran 9 nm past it). The top was rebuilt from its
 floorplan with that change on the working build: its netlist, placement,
 signal wiring, SPEF and ECO edits came out the same as the release's, and its
 whole sign-off run at commit f408138 gave SIGNOFF PASS, 30 passed, with 101 of
