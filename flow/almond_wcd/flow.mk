@@ -77,8 +77,10 @@ top-cts: top-place
 # they run beside the slice's sign-off.
 TOP_ROUTE_THREADS ?= 14
 top-route: private TOP_THREADS = $(TOP_ROUTE_THREADS)
+# The global-route hook is given here, not in config.mk, so that it is an input
+# of this stage alone
 top-route: top-cts
-	$(call top_stage,route,$(TOP_STAMPS)/cts,do-route,5_route.odb)
+	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_FLOW_DIR)/pre_groute.tcl,PRE_GLOBAL_ROUTE_TCL=$(abspath $(TOP_FLOW_DIR))/pre_groute.tcl do-route,5_route.odb)
 
 # The stream merge takes the slice's GDS after its ECO, whose macros are empty
 SLICE_FINAL_GDS ?= $(TOP_ROOT)/build/slice/results/asap7/wcd_slice/eco/6_final.gds

@@ -3,19 +3,34 @@
 source [file join [file dirname [info script]] clock_tools.tcl]
 set block [ord::get_db_block]
 set delay_cell BUFx4_ASAP7_75t_L
+set pad_slow 25.0
+set pad_fast 14.0
 set_propagated_clock [all_clocks]
 
+# Read clock arrivals without the derates
 # Both corners are loaded, so the late arrival is the slow corner's and the
 # early arrival the fast corner's. The core_clk tree has no generated clock that
-# could mix them.
+# could mix them. The constraints derate every late arrival by 1.05 and every
+# early one by 0.95, while a slice's internal latency from its view is not
+# derated, so balancing derated arrivals put the slices 14 ps late at SS and
+# 8 ps early at FF against the clock report. Arrivals are compared at their
+# nominal value, as the clock report and the port budgets take them.
+proc late_arrival {pin} {
+  return [expr {[get_property $pin arrival_max_rise] / 1.05}]
+}
+
+proc early_arrival {pin} {
+  return [expr {[get_property $pin arrival_min_rise] / 0.95}]
+}
+
 proc register_arrivals {} {
   estimate_parasitics -placement
   set slow {}
   set fast {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
     if {[string match u_slice_* [get_full_name $pin]]} continue
-    lappend slow [get_property $pin arrival_max_rise]
-    lappend fast [get_property $pin arrival_min_rise]
+    lappend slow [late_arrival $pin]
+    lappend fast [early_arrival $pin]
   }
   return [list $slow $fast]
 }
@@ -73,7 +88,7 @@ proc retap {inst_name term_name below target} {
     if {$driver eq ""} { return "" }
     set driver_inst [$driver getInst]
     lassign [point_of $driver] x y
-    set arrival [get_property [sta::find_pin [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_min_rise]
+    set arrival [early_arrival [sta::find_pin [$driver_inst getName]/[[$driver getMTerm] getName]]]
     set estimate [expr {$arrival + $::fast_rate * (abs($x - $pin_x) + abs($y - $pin_y)) + $below}]
     if {$estimate <= $target} break
     set input [$driver_inst findITerm A]
@@ -292,8 +307,8 @@ dict for {driver parts} $part_groups {
   set slow {}
   set fast {}
   foreach part $parts {
-    lappend slow [get_property [get_pins $part/Y] arrival_max_rise]
-    lappend fast [get_property [get_pins $part/Y] arrival_min_rise]
+    lappend slow [late_arrival [get_pins $part/Y]]
+    lappend fast [early_arrival [get_pins $part/Y]]
   }
   set slow_latest [tcl::mathfunc::max {*}$slow]
   set fast_latest [tcl::mathfunc::max {*}$fast]
@@ -321,15 +336,15 @@ proc feed_arrivals {slow_inside fast_inside} {
     lassign $feed kind pin registers
     if {$kind eq "slice"} {
       set sta_pin [get_pins $pin]
-      dict set arrivals $name [list [expr {[get_property $sta_pin arrival_max_rise] + $slow_inside}] \
-        [expr {[get_property $sta_pin arrival_min_rise] + $fast_inside}]]
+      dict set arrivals $name [list [expr {[late_arrival $sta_pin] + $slow_inside}] \
+        [expr {[early_arrival $sta_pin] + $fast_inside}]]
     } else {
       set slow {}
       set fast {}
       foreach register $registers {
         set sta_pin [sta::find_pin $register]
-        lappend slow [get_property $sta_pin arrival_max_rise]
-        lappend fast [get_property $sta_pin arrival_min_rise]
+        lappend slow [late_arrival $sta_pin]
+        lappend fast [early_arrival $sta_pin]
       }
       dict set arrivals $name [list [mean $slow] [mean $fast]]
     }
@@ -378,8 +393,8 @@ set slow_registers [mean $slow]
 set fast_registers [mean $fast]
 set stage_in [get_pins $root/Y]
 set stage_out [get_pins $trunk_top/Y]
-set slow_step [expr {[get_property $stage_out arrival_max_rise] - [get_property $stage_in arrival_max_rise]}]
-set fast_step [expr {[get_property $stage_out arrival_min_rise] - [get_property $stage_in arrival_min_rise]}]
+set slow_step [expr {[late_arrival $stage_out] - [late_arrival $stage_in]}]
+set fast_step [expr {[early_arrival $stage_out] - [early_arrival $stage_in]}]
 puts [format "post_cts: one trunk stage %.1f ps (slow) %.1f ps (fast)" $slow_step $fast_step]
 set stages {}
 dict for {name pair} [feed_arrivals $slow_inside $fast_inside] {
@@ -417,46 +432,85 @@ dict for {name count} $stages {
 legalize
 
 # Trim each feed to the registers at both corners
-# One trunk stage or one delay cell at the fed pin moves a feed by about the
-# same step. The steps are measured from the trunk as built.
-set feed_pads {}
-for {set round 0} {$round < 3} {incr round} {
+# A tap moves a feed by one trunk stage, and rounding to the nearest stage
+# made slices swing between two taps from round to round (52 ps at SS). Taps
+# are therefore chosen so that a feed stays early, and delay cells at the fed
+# pin then close the rest, since added delay only ever moves a feed later.
+# The clusters go first, because their registers count in the mean that the
+# slices are trimmed to.
+proc feed_gaps {names slow_inside fast_inside} {
   lassign [register_arrivals] slow fast
   set slow_registers [mean $slow]
   set fast_registers [mean $fast]
-  set changed 0
+  set gaps {}
   dict for {name pair} [feed_arrivals $slow_inside $fast_inside] {
+    if {$name ni $names} continue
     lassign $pair slow_feed fast_feed
-    set slow_gap [expr {$slow_registers - $slow_feed}]
-    set fast_gap [expr {$fast_registers - $fast_feed}]
-    set count [expr {int(floor(($slow_gap + $fast_gap) / ($slow_step + $fast_step) + 0.5))}]
-    puts [format "post_cts: %s registers minus feed %.1f ps (slow) %.1f ps (fast), tap %d, %+d stages" \
-      $name $slow_gap $fast_gap [dict get $taps $name] $count]
-    if {$count == 0} continue
-    set tap [dict get $taps $name]
-    set later [expr {min($trunk_length, max(0, $tap + $count))}]
-    if {$later != $tap} {
+    dict set gaps $name [list [expr {$slow_registers - $slow_feed}] [expr {$fast_registers - $fast_feed}]]
+  }
+  return $gaps
+}
+
+set clusters_first {}
+set slices_last {}
+dict for {name feed} $::feeds {
+  if {[lindex $feed 0] eq "slice"} { lappend slices_last $name } else { lappend clusters_first $name }
+}
+set feed_pads {}
+foreach names [list $clusters_first $slices_last] {
+  # Move each tap to the latest stage that keeps the feed early
+  # A feed within a third of a stage late stays, and a feed moves one way only:
+  # a cluster moved one stage earlier came out most of a stage early, since its
+  # own registers move the mean.
+  set moves {}
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    dict for {name gap} [feed_gaps $names $slow_inside $fast_inside] {
+      lassign $gap slow_gap fast_gap
+      set count [expr {int(floor(($slow_gap + $fast_gap) / ($slow_step + $fast_step) + 0.33))}]
+      if {[dict exists $moves $name] && $count * [dict get $moves $name] < 0} {
+        set count 0
+      }
+      set tap [dict get $taps $name]
+      set later [expr {min($trunk_length, max(0, $tap + $count))}]
+      puts [format "post_cts: %s registers minus feed %.1f ps (slow) %.1f ps (fast), tap %d to %d" \
+        $name $slow_gap $fast_gap $tap $later]
+      if {$later == $tap} continue
       tap_feed $name [lindex $::trunk_nets $later]
       dict set taps $name $later
-      set count [expr {$count - ($later - $tap)}]
+      dict set moves $name [expr {$later > $tap ? 1 : -1}]
       incr changed
     }
-    if {$count > 0} {
+    if {!$changed} break
+    legalize
+  }
+
+  # Close the rest with delay cells at the fed pin
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    dict for {name gap} [feed_gaps $names $slow_inside $fast_inside] {
+      lassign $gap slow_gap fast_gap
+      set count [expr {int(floor(($slow_gap + $fast_gap) / ($pad_slow + $pad_fast) + 0.5))}]
+      puts [format "post_cts: %s registers minus feed %.1f ps (slow) %.1f ps (fast), tap %d, %d delay cells" \
+        $name $slow_gap $fast_gap [dict get $taps $name] [expr {max(0, $count)}]]
+      if {$count < 1} continue
       set pin [lindex [dict get $::feeds $name] 1]
       set location [point_of [sta::sta_to_db_pin [get_pins $pin]]]
       estimate_parasitics -placement
       set loads [list $pin]
       for {set index 0} {$index < $count} {incr index} {
-        set loads [list [clock_buffer $trunk_cell $loads $location clkpad_$name]/A]
+        set loads [list [clock_buffer $delay_cell $loads $location clkpad_$name]/A]
       }
       dict incr feed_pads $name $count
       incr changed
-    } elseif {$count < 0} {
-      puts "post_cts: $name late with its feed on the port, left as it is"
     }
+    if {!$changed} break
+    legalize
   }
-  if {!$changed} break
-  legalize
+}
+dict for {name gap} [feed_gaps [dict keys $::feeds] $slow_inside $fast_inside] {
+  puts [format "post_cts: %s trimmed, registers minus feed %.1f ps (slow) %.1f ps (fast), tap %d, %d delay cells" \
+    $name {*}$gap [dict get $taps $name] [expr {[dict exists $feed_pads $name] ? [dict get $feed_pads $name] : 0}]]
 }
 
 # Bring the port registers within the port skew budget
@@ -481,7 +535,7 @@ proc port_groups {port_registers core_pins} {
     lassign [dict get $core_pins $name] pin db_pin
     set group [clock_group_pin $db_pin]
     if {$group eq ""} continue
-    dict lappend groups $group [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    dict lappend groups $group [list [late_arrival $pin] [early_arrival $pin]]
   }
   return $groups
 }
@@ -514,7 +568,7 @@ dict for {group arrivals} [port_groups $core_registers $core_pins] {
   lassign [group_offsets $arrivals $slow_mean $fast_mean] slow_offset fast_offset
   if {$fast_offset <= $late_limit} continue
   lassign $group inst_name term_name
-  set below [expr {$fast_offset + $fast_mean - [get_property [sta::find_pin $inst_name/$term_name] arrival_min_rise]}]
+  set below [expr {$fast_offset + $fast_mean - [early_arrival [sta::find_pin $inst_name/$term_name]]}]
   set result [retap $inst_name $term_name $below $fast_mean]
   if {$result eq ""} {
     puts "post_cts: no earlier tap for $inst_name/$term_name"
@@ -531,8 +585,6 @@ legalize
 # the gate's clock pin or the leaf buffer's input. A delay cell adds about 25 ps
 # at SS and 14 ps at FF.
 set early_limit 20.0
-set pad_slow 25.0
-set pad_fast 14.0
 for {set round 0} {$round < 3} {incr round} {
   lassign [register_arrivals] slow fast
   set slow_mean [mean $slow]
@@ -567,15 +619,15 @@ puts [format "post_cts: registers %.1f to %.1f ps, mean %.1f (slow); %.1f to %.1
 foreach inst [get_cells -filter "ref_name == wcd_slice" *] {
   set pin [get_pins [get_full_name $inst]/core_clk]
   puts [format "post_cts: %s internal mean %.1f ps (slow) %.1f ps (fast)" [get_full_name $inst] \
-    [expr {[get_property $pin arrival_max_rise] + $slow_inside}] [expr {[get_property $pin arrival_min_rise] + $fast_inside}]]
+    [expr {[late_arrival $pin] + $slow_inside}] [expr {[early_arrival $pin] + $fast_inside}]]
 }
 set port_slow {}
 set port_fast {}
 foreach name [dict keys $port_registers] {
   if {![dict exists $core_pins $name]} continue
   set pin [lindex [dict get $core_pins $name] 0]
-  lappend port_slow [expr {[get_property $pin arrival_max_rise] - [mean $slow]}]
-  lappend port_fast [expr {[get_property $pin arrival_min_rise] - [mean $fast]}]
+  lappend port_slow [expr {[late_arrival $pin] - [mean $slow]}]
+  lappend port_fast [expr {[early_arrival $pin] - [mean $fast]}]
 }
 puts [format "post_cts: core_clk port registers %.1f to %.1f ps from the mean (slow), %.1f to %.1f ps (fast)" \
   [tcl::mathfunc::min {*}$port_slow] [tcl::mathfunc::max {*}$port_slow] \
@@ -655,7 +707,12 @@ if {$lockups} {
 unset_dont_use [get_lib_cells */HB*]
 
 # Repair slew on the new nets, then setup and hold at both corners
+# Setup is repaired to 40 ps here, because release 1.0's routed top read setup
+# 33 ps worse than its tree stage. Hold keeps the flow's 10 ps: 9,160 endpoints
+# read between 10 and 31 ps at FF on this tree, and lifting them all would take
+# several times the top's budget of 2,000 delay cells.
 repair_design_helper
+set ::env(SETUP_SLACK_MARGIN) 40
 repair_timing_helper
 detailed_placement
 check_placement -verbose
