@@ -377,11 +377,16 @@ the slice's clock tree database), recorded in :doc:`../runs/almond_wcd_trunk_tre
        of the 5% derates, where setup at SS had 8.8 ps.
      - serious
      - The split is per slice, and each slice is trimmed by trunk taps and
-       delay cells in three rounds. At the tree stage the slices read -16.6 to
-       +55.4 ps of the mean at SS and -37.7 to +23.9 ps at FF; ``u_slice_6``
-       misses the 50 ps target at SS by 5.4 ps.
-     - tree-stage report (per slice, SS, TT, FF); routed setup and hold on
-       slice paths not yet run
+       delay cells in three rounds. At the tree stage of cts8 the slices read
+       -16.6 to +55.4 ps of the mean at SS and -37.7 to +23.9 ps at FF, and
+       ``u_slice_6`` missed the 50 ps target at SS by 5.4 ps. Since commit
+       ad19f72 each tap moves one way to the latest stage that leaves the
+       feed early, delay cells close the rest, and arrivals are compared at
+       their nominal value. On the final slice views the slices read +5.4 to
+       +42.6 ps at SS and -17.0 to -4.3 ps at FF.
+     - tree-stage report (per slice, SS, TT, FF), record
+       :doc:`../runs/almond_wcd_trunk_routed`; routed setup and hold on slice
+       paths not yet run
    * - The feed's scaling from FF to SS was taken from the register tree (1.65),
        but a repeated wire scales less, and trunk stages scale like buffers.
      - serious
@@ -395,8 +400,9 @@ the slice's clock tree database), recorded in :doc:`../runs/almond_wcd_trunk_tre
        leaf changes stay after the reorder.
      - serious
      - Counted by class at the tree stage: 885 hold cells (6 on scan inputs)
-       and 268 lockup latches. The 1,185 shift paths between leaves read
-       under 10 ps on 268 of them.
+       and 268 lockup latches on cts8, 982 hold cells and 323 lockup latches
+       on the final slice views (commit ad19f72). The 1,122 shift paths
+       between leaves of that run read under 10 ps on 325 of them.
      - tree-stage report and the flow's log; routed count not yet run
    * - Scan shift: lockup latches on leaves built earlier, hold at TT not
        repaired, and a latch banned at synchronizer first stages without a
@@ -421,7 +427,7 @@ the slice's clock tree database), recorded in :doc:`../runs/almond_wcd_trunk_tre
      - moderate
      - The trunk, taps and pads are sized from the slice views in each run,
        so a new view gives a new balance without a script change. Tree stage:
-       625.5 ps at SS against 700.
+       625.5 ps at SS against 700 on cts8, 607.7 ps on the final slice views.
      - tree-stage report; routed figure not yet run
    * - Clock slew on trunk stages, feed ends and slice pins is not planned.
      - moderate
@@ -431,8 +437,12 @@ the slice's clock tree database), recorded in :doc:`../runs/almond_wcd_trunk_tre
    * - The pessimism table covers FF only, and the slice's clock-tree-path
        arcs may not be derated.
      - minor
-     - None yet.
-     - not yet run
+     - The tree hook compared derated arrivals at the top with the views'
+       latency, which carries no derate, and so put the slices 14 ps late at
+       SS and 8 ps early at FF. It now compares nominal arrivals, as the
+       clock report does. Whether the timer derates the views' arcs in a path
+       was not checked.
+     - tree-stage report against the hook's log (ad19f72)
    * - Chip integration needs the mean latency at SS, TT and FF and each
        interface's offset.
      - moderate

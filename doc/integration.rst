@@ -293,20 +293,22 @@ Release 1.1 changes the clock latency
 
 Release 1.1 feeds the top's registers and the slices from a common trunk and
 lowers the ``core_clk`` latency. A chip whose tree is balanced to release 1.0
-would clock the block's port registers about 220 ps (SS) to 55 ps (FF) late,
+would clock the block's port registers about 240 ps (SS) to 70 ps (FF) late,
 which takes hold margin from ``host_rsp_*`` and ``peer_tx_*`` at FF and setup
 budget from ``host_cmd_*`` at SS. Your tree must follow the new means. Until
 the release's routed sign-off replaces them, the figures below are estimates
-from the clock tree stage (estimated parasitics, slice views from the slice's
-clock tree database; trial cts8 of commit 40fae00).
+from the clock tree stage (estimated parasitics, the slice's final views;
+working build of commit ad19f72). On global-route wires the top's registers
+read later than at the tree stage, so expect the routed means to be somewhat
+higher.
 
 ======  ================  ================  ======================
 Corner  Release 1.0 (ps)  Release 1.1 (ps)  Port registers from
                           estimate          the mean (ps)
 ======  ================  ================  ======================
-SS      845.2             625.5             -29.7 to +19.1
-TT      635.4             516.5             -10.4 to +14.9
-FF      514.9             460.3             -7.2 to +13.6
+SS      845.2             607.7             -17.2 to +12.5
+TT      635.4             501.4             -12.9 to +10.0
+FF      514.9             446.2             -12.3 to +14.9
 ======  ================  ================  ======================
 
 Port timing

@@ -515,15 +515,23 @@ of registers outside that area is fed from a tap on the trunk.
    stages are the feeds' cell and alternate between two spots 100 um apart,
    so that each drives as much wire as a feed repeater and the trunk scales
    with the feeds between corners. The latest feed taps the root.
-6. Each other feed taps the trunk stage that balances it at SS and FF, and
-   any rest of a step is made up with stages at its pin.
+6. Each other feed taps the latest trunk stage that leaves it early, or at
+   most a third of a stage late, and delay cells at its pin close the rest.
+   A tap moves a feed by a whole stage, so rounding to the nearest stage let
+   a slice swing between two taps from one pass to the next. The clusters are
+   trimmed before the slices, because their registers count in the mean.
+   Arrivals are compared at their nominal value (the derated late arrival
+   divided by 1.05, the early one by 0.95), since the slices' internal
+   latency from their views carries no derate.
 7. Each group of registers that arrives more than 30 ps after the mean at FF
    is driven through repeaters from an earlier net of the tree, and each
    group of port registers more than 20 ps before the mean is delayed at its
    gate or leaf buffer toward the mean.
 8. The scan chains are reordered so that neighbours share a clock leaf,
    lockup latches go on the shift paths between leaves that still read under
-   30 ps of hold, and hold is then repaired at SS and FF on the built tree.
+   10 ps of hold, and setup (to 40 ps) and hold are then repaired at SS and FF
+   on the built tree. Global routing repairs setup only, and the ECO repairs
+   hold on the extracted wires.
 
 Latency
 ~~~~~~~
@@ -531,18 +539,21 @@ Latency
 The farthest slice pin (``u_slice_4``) is about 620 um of wire from the
 ``core_clk`` pin, and the slices add their own mean internal latency. The
 plan estimated the feed at 0.33 ps a um at FF, scaled by 1.65 to SS. The
-tree stage measured the feed as built, with estimated wires and the slice
-views of the slice's clock tree database.
+tree stage measured the feed as built, with estimated wires, first with the
+slice views of the slice's clock tree database (cts8) and then with the
+slice's final views. The final views give a slice 30 ps less latency at SS,
+so the feed to ``u_slice_4`` carries a delay cell at its pin.
 
-=====================================  ==============  ==============
-Figure                                 Plan, SS / FF   Tree stage,
-                                       (ps)            SS / FF (ps)
-=====================================  ==============  ==============
-feed to ``u_slice_4``                  340 / 205       327 / 252
-slice internal latency (mean)          300 / 180       313 / 198
-top's registers, mean                  640 / 385       626 / 460
+=====================================  ==============  ==============  ==============
+Figure                                 Plan, SS / FF   Tree stage,     Tree stage,
+                                       (ps)            cts8 (ps)       final views
+                                                                       (ps)
+=====================================  ==============  ==============  ==============
+feed to ``u_slice_4``                  340 / 205       327 / 252       368 / 274
+slice internal latency (mean)          300 / 180       313 / 198       282 / 168
+top's registers, mean                  640 / 385       626 / 460       608 / 446
 release 1.0, mean (routed)             845 / 515
-=====================================  ==============  ==============
+=====================================  ==============  ==============  ==============
 
 The register tree of region C alone reads 360 ps at SS and 207 ps at FF, and
 six trunk stages of 52 ps (SS) and 35 ps (FF) carry the rest. The feed
@@ -597,7 +608,10 @@ After the reorder a chain changes leaf once per clock group it crosses. A
 shift path between two leaves that still misses hold after the tree stage's
 estimate can take a lockup latch (DLLx1, transparent while its clock is low)
 clocked from the launching leaf. A latch is never put ahead of a
-synchronizer's first stage.
+synchronizer's first stage. A latch takes 0.219 um2, as much as two delay
+cells, so it goes only where the path reads under 10 ps at the tree stage and
+would need three or more delay cells once routed (the routed top of release
+1.0 read hold up to 30 ps worse than its tree stage).
 
 Resets
 ======

@@ -233,3 +233,20 @@ in :doc:`releases`.
        rules, 0 with M1 and M2 relaxed
      - base + 98 (3 clock buffers, 95 delay cells)
      - unchanged
+   * - :doc:`almond_wcd_trunk_routed`
+     - ad19f72 (working build: slice ECO and sign-off, top from synthesis on
+       the slice's final views)
+     - slice: sign-off, SIGNOFF PASS (28 passed); top: global route, detailed
+       routing stopped unfinished at the end of the session
+     - slice +80.6 (sign-off); top +26.1 at the tree stage, +17.9 at global
+       route (flow report)
+     - 0
+     - slice +10.9 at FF (sign-off); top +8.1 at FF at the tree stage, 19
+       endpoints under 0 at global route (worst -19.1, hold repair left to the
+       ECO)
+     - 0
+     - slice 0 (sign-off drc pass); top 1,377 after the second pass of
+       detailed routing
+     - top at the tree stage: 982 hold cells, 323 lockup latches, 2,066 clock
+       cells
+     - slice 4,430.9 um2 of cells (sign-off)

@@ -80,16 +80,23 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
 - The skew step measures port registers from their own mean, while sign-off
   and the design figures use the mean of all registers on the clock (about
   15 ps earlier).
-- Release 1.1 is in progress. The top's common clock trunk (commit 40fae00)
-  was judged at the tree stage only, on slice views from the slice's clock
-  tree database (runs/almond_wcd_trunk_tree.rst): `core_clk` mean 625.5 ps at
-  SS, 885 hold cells, 268 lockup latches, 2,099 clock cells and 5,811 um2,
-  against release 1.0's 845.2 ps, 7,711, none, 2,414 and 6,406.9 um2. It is
-  not routed with the final slice views nor signed off, its tree-stage setup
-  (+5.4 ps at SS) is under the go figure of about +30 ps, and `u_slice_6`
-  sits 55.4 ps after the register mean at SS against the plan's 50 ps. The
-  slice's tree stage now keeps its 559 dummy loads; the slice was rebuilt and
-  detailed-routed with no violation, but its ECO and sign-off have not run.
+- Release 1.1 is in progress, and none of it is signed off yet. The slice of
+  release 1.1 (tree stage with its 559 dummy loads kept, one-route ECO) has
+  SIGNOFF PASS, 28 passed, on the working build of commit ad19f72, with setup
+  +80.6 ps, hold +10.9 ps at FF and 32.24 mW (runs/almond_wcd_trunk_routed.rst).
+  Its hold is 1.1 ps under the ECO's 12 ps selection. The top's common clock
+  trunk was built on the slice's final views: at the tree stage `core_clk`
+  reads a mean of 607.7 ps at SS, with 982 hold cells, 323 lockup latches and
+  2,066 clock cells, and the slices lie -17.0 to -4.3 ps from the register
+  mean at FF. The tree stage's go lines still read NO-GO for setup (+26.1 ps)
+  and hold (+8.1 ps at FF), and the top was routed regardless to measure the
+  offset of this tree. Global routing gave no overflow, setup +17.9 ps and 19
+  hold endpoints under 0. Its detailed routing, ECO and sign-off are not done.
+- The top's detailed routing takes about two hours at 14 threads (0th pass
+  42 min, first pass 56 min), about as long as release 1.0's at 8 threads, so
+  more threads do not shorten it on this machine. With the slice's stages
+  ahead of it and the top's synthesis waiting for the slice's final views,
+  one `make signoff` comes out near 7 hours, over the 6-hour bound.
 - Mutants 1, 12 and 97 survive sign-off, whose bench cannot see inside the
   design. `make formal` proves that mutant 1 changes no output of `wcd_resync`,
   and `make formal-mutants` fails the rules that 12 and 97 break on each.
