@@ -11,10 +11,11 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 
 ![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco.png)
 
-**Status: the top is signed off at commit f408138, the slice by its whole run
-of release 1.0, and release 1.0 (commit 4acdb43) is signed off at both
-levels.** Later commits change documents and, for release 1.1, flow scripts,
-and none of them has been through sign-off.
+**Status: release 1.0 (commit 4acdb43) is signed off at both levels, and its
+top again at commit f408138.** For release 1.1 the slice has SIGNOFF PASS on
+the working build of commit ad19f72. The top of release 1.1 has reached
+detailed routing and is not signed off, so the table below gives release
+1.0's figures.
 
 ## Targets and results
 
