@@ -166,8 +166,14 @@ top's registers at FF.
 Detailed routing
 ================
 
-Detailed routing ran at 14 threads with the tree's spacing rules as built.
-The router's log:
+.. image:: pictures/almond_wcd_routed_r11.png
+   :width: 700
+
+The routed top before its ECO, drawn by ``scripts/layout_picture.py`` from
+``6_final.def`` with M7 and up hidden.
+
+Detailed routing ran at 14 threads with the tree's spacing rules as built and
+ended with no violation after 2 h 40 min. The router's log:
 
 .. code-block:: text
 
@@ -176,11 +182,105 @@ The router's log:
    [INFO DRT-0199]   Number of violations = 1989.
    [INFO DRT-0267] cpu time = 10:31:03, elapsed time = 00:56:24, memory = 15230.36 (MB), peak = 19054.87 (MB)
    [INFO DRT-0199]   Number of violations = 1377.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 0.
 
-The first two passes took 42.5 and 56.4 minutes at 14 threads, while release
-1.0's whole top route took 94 minutes at 8 threads (clean run at 1f05607), so
-the extra threads bought little on this machine. After the 0th pass the
-markers were mostly on M2 (3,855 end-of-line keep-out, 2,008 recheck, 1,481
-short) and M3 (1,306 recheck, 788 metal spacing). Whether the tree's
-double-spacing rules on M1 and M2, which the ECO stages relax, cause part of
-them was not tested.
+Release 1.0's whole top route took 94 minutes at 8 threads (clean run at
+1f05607), so the extra threads bought nothing on this machine. After the 0th
+pass the markers were mostly on M2 (3,855 end-of-line keep-out, 2,008
+recheck, 1,481 short) and M3 (1,306 recheck, 788 metal spacing). Whether the
+tree's double-spacing rules on M1 and M2, which the ECO stages relax, cause
+part of them was not tested.
+
+The routed database, read by the ECO at SS, TT and FF with the final
+report's SPEF and sign-off's func constraints:
+
+.. code-block:: text
+
+   eco: before the edits, slow corner: worst setup 36.56 ps, worst hold -5.53 ps
+   eco: before the edits, typical corner: worst setup 269.71 ps, worst hold -5.70 ps
+   eco: before the edits, fast corner: worst setup 336.43 ps, worst hold -9.95 ps
+
+So this tree lost no setup from its tree stage to routing (+26.1 to +36.6 ps
+at SS) and 18 ps of hold at FF (+8.1 to -9.95 ps), against the 33 and 29 ps
+that the go lines assume. A count on ``6_final.odb`` with the cell classes of
+``scripts/design_figures.tcl`` (the check itself was not run) gives 33,537
+standard cells without fill, decap and taps, 5,733.4 um2 of them, and 982
+hold cells, the same as at the tree stage, since global routing repaired no
+hold. The clock report counts 2,066 clock cells and 323 lockup latches on it.
+
+ECO
+===
+
+``make top-eco`` started the one-route ECO of commit 66a0f51 on this database,
+its first run on a top. Its log before the route:
+
+.. code-block:: text
+
+   eco: M1 and M2 spacing relaxed in 592 layer rules of 296 rules on 672 nets
+   eco: repair_design, round 1 added or resized 76 cells, 152 nets estimated
+   eco: repair_timing for setup, round 1 added or resized 0 cells, 0 nets estimated
+   eco: hold round 1, 8 nets with endpoints under 2.0 ps
+   eco: after the hold edits of round 1, fast corner: worst setup 336.43 ps, worst hold 2.96 ps
+   eco: 84 cells placed, 531 nets to reroute
+
+The eight hold misses are ``reg_wdata`` inputs into the BIST crossing's
+source registers (``u_cdc_bist.source_sent``), with 4,840 ps of setup. The ECO's detailed route was still running when the session
+closed, so its extracted slack, the skew step, the final report and the
+top's sign-off were not reached.
+
+Before and after
+================
+
+Release 1.0's figures are its sign-off's after the ECO. This run's top
+figures are from the stage named, since its ECO and sign-off did not end.
+
+=============================================  ===============  =======================================
+Figure (target of release 1.1)                 Release 1.0      This run
+=============================================  ===============  =======================================
+Top hold cells (at most 2,000)                 7,711            982 routed, before the ECO's 8
+Top clock cells (not more than 2,414)          2,414            2,066 routed (clock report)
+Clock power at TT (not more than 5.92 mW)      5.92             not measured (needs sign-off)
+Top ``cell_area_um2`` (at most 5,950)          6,406.9          5,733.4 routed (count above)
+Top's own power (less than 16.73 mW)           16.73            not measured (needs sign-off)
+``core_clk`` mean latency at SS (at most 700)  845.2            607.7 at the tree stage
+Hold at FF (not less than +1.1 ps)             +1.1             -9.95 routed, +2.96 estimated after
+                                                                the ECO's edits
+Setup at SS (not less than +8.8 ps)            +8.8             +36.6 routed
+Slice power (reported)                         32.09            32.24 (slice sign-off)
+=============================================  ===============  =======================================
+
+Stage times
+===========
+
+Wall-clock times of this run, from the flow's logs. Other runs shared the
+machine, so they are not a clean run's.
+
+=====================================  ==========  =========
+Stage                                  Threads     Time
+=====================================  ==========  =========
+slice ECO (edits, one route, report,   8           50 min
+GDS)
+slice views, three sessions            8           7 min
+slice sign-off                         4           47 min
+top synthesis to placement             8           18 min
+top clock tree                         8           14 min
+top global route                       14          10 min
+top detailed route                     14          2 h 40 min
+top final report and GDS               8           7 min
+=====================================  ==========  =========
+
+With the slice's route (71 min at 8 threads in release 1.0's clean run) and
+the top's ECO and sign-off still to add, one ``make signoff`` on this flow
+comes to about 7 hours, over the 6-hour bound of the release. The top's
+detailed route is the largest stage.
+
+Not run
+=======
+
+* The top's ECO route, extraction, skew step and final report, its sign-off
+  (``--record`` included), flat timing, the top's design figures, scan shift
+  on the top's 36 chains, BIST and the reset simulation on the top's netlist.
+* Clock power and the top's own power.
+* ``make signoff`` and ``make handoff`` as a whole, and the clean release
+  run.

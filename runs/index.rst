@@ -236,17 +236,16 @@ in :doc:`releases`.
    * - :doc:`almond_wcd_trunk_routed`
      - ad19f72 (working build: slice ECO and sign-off, top from synthesis on
        the slice's final views)
-     - slice: sign-off, SIGNOFF PASS (28 passed); top: global route, detailed
-       routing stopped unfinished at the end of the session
+     - slice: sign-off, SIGNOFF PASS (28 passed); top: detailed route and
+       final report, ECO route unfinished at the end of the session
      - slice +80.6 (sign-off); top +26.1 at the tree stage, +17.9 at global
-       route (flow report)
+       route (flow report), +36.6 routed (ECO's reading)
      - 0
-     - slice +10.9 at FF (sign-off); top +8.1 at FF at the tree stage, 19
-       endpoints under 0 at global route (worst -19.1, hold repair left to the
-       ECO)
+     - slice +10.9 at FF (sign-off); top +8.1 at FF at the tree stage, -9.95
+       routed (ECO's reading, 8 nets under 2 ps)
      - 0
-     - slice 0 (sign-off drc pass); top 1,377 after the second pass of
-       detailed routing
-     - top at the tree stage: 982 hold cells, 323 lockup latches, 2,066 clock
-       cells
-     - slice 4,430.9 um2 of cells (sign-off)
+     - slice 0 (sign-off drc pass); top 0 (router, 2 h 40 min at 14 threads)
+     - top routed: 33,537 (982 hold cells, 323 lockup latches, 2,066 clock
+       cells)
+     - slice 4,430.9 um2 of cells (sign-off); top 5,733.4 um2 of cells
+       routed

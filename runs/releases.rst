@@ -129,24 +129,26 @@ views from the slice's clock tree database (:doc:`almond_wcd_trunk_tree`).
 On the working build of commit ad19f72 (:doc:`almond_wcd_trunk_routed`) the
 slice went through its one-route ECO, its views and its sign-off, which gave
 SIGNOFF PASS, 28 passed. The top was then built from synthesis on the slice's
-final views and reached detailed routing, which had not ended when the
-session closed. No top of release 1.1 is signed off, and no clean release run
-has been made.
+final views and routed with no violation (setup +36.6 ps at SS, hold -9.95 ps
+at FF before its ECO), and its ECO was still routing when the session closed.
+No top of release 1.1 is signed off, and no clean release run has been made.
 
 ======================================  ===============  ==================  ==================
-Target of release 1.1                   Release 1.0      Tree stage (cts8)   Tree stage (ad19f72)
+Target of release 1.1                   Release 1.0      Tree stage (cts8)   Routed (ad19f72),
+                                                                             before the ECO
 ======================================  ===============  ==================  ==================
 Top hold cells, at most 2,000           7,711            885                 982
 Top clock cells, at most 2,414          2,414            2,099               2,066
-Top cell area, at most 5,950 um2        6,406.9          5,811.4             not measured
-``core_clk`` mean at SS, at most 700    845.2            625.5               607.7
-Hold at FF / setup at SS, not less      +1.1 / +8.8      +8.5 / +5.4         +8.1 / +26.1
+Top cell area, at most 5,950 um2        6,406.9          5,811.4             5,733.4
+``core_clk`` mean at SS, at most 700    845.2            625.5               607.7 (tree stage)
+Hold at FF / setup at SS, not less      +1.1 / +8.8      +8.5 / +5.4         -9.95 / +36.6
 than release 1.0 (ps)
 Slice power (mW)                        32.09            \-                  32.24 (sign-off)
 ======================================  ===============  ==================  ==================
 
-The release 1.0 column is routed and after the ECO, the top's other columns
-are not routed, so neither setup nor hold can be compared yet, and clock power
-and the top's own power need the routed sign-off. The ad19f72 column's hold
-cells and clock cells come from the clock report. On cts8 the design figures
-counted 2,081 clock cells where the report counted 2,099.
+The release 1.0 column is signed off after the ECO. The ad19f72 column's
+slack is the ECO's reading of the routed database before its edits, and
+clock power and the top's own power need the routed sign-off. Its clock cells
+come from the clock report (on cts8 the design figures counted 2,081 where the
+report counted 2,099), and its hold cells and cell area from a count with the
+design figures' cell classes.

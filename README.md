@@ -70,10 +70,10 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
 - Release 1.0's top GDS has its M9 straps 9 nm past the south and north die
   edges (y from -0.009 to 379.089 um), cut back since commit 2ab858e.
 - Hold at FF is +1.1 ps at the top: met, with little margin.
-- Since commit 66a0f51 each ECO stage routes its edits once. On the rebuilt
-  slice one route took 83 min at 4 threads and hold ended at +10.9 ps at FF,
-  under the stage's 12 ps selection; the top's one-route ECO has not run on a
-  top database (runs/wcd_slice_eco_one_route.rst).
+- Since commit 66a0f51 each ECO stage routes its edits once. The slice
+  ECO's route took 35 min at 8 threads and hold ended at +10.9 ps at FF, under the
+  stage's 12 ps selection (runs/almond_wcd_trunk_routed.rst); the top's
+  one-route ECO has not finished a run yet.
 - The top ECO's detailed routing takes about 29 minutes a pass with the tree's
   spacing rules kept from M3 up (2 h 28 min for two rounds). Without them it
   takes 9 minutes, but rerouted nets beside the clock wires moved port skew.
@@ -89,14 +89,16 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
   trunk was built on the slice's final views: at the tree stage `core_clk`
   reads a mean of 607.7 ps at SS, with 982 hold cells, 323 lockup latches and
   2,066 clock cells, and the slices lie -17.0 to -4.3 ps from the register
-  mean at FF. The tree stage's go lines still read NO-GO for setup (+26.1 ps)
-  and hold (+8.1 ps at FF), and the top was routed regardless to measure the
-  offset of this tree. Global routing gave no overflow, setup +17.9 ps and 19
-  hold endpoints under 0. Its detailed routing, ECO and sign-off are not done.
-- The top's detailed routing takes about two hours at 14 threads (0th pass
-  42 min, first pass 56 min), about as long as release 1.0's at 8 threads, so
-  more threads do not shorten it on this machine. With the slice's stages
-  ahead of it and the top's synthesis waiting for the slice's final views,
+  mean at FF. The tree stage's go lines read NO-GO for setup (+26.1 ps) and
+  hold (+8.1 ps at FF), and the top was routed regardless to measure the
+  offset of this tree. Routed with no violation, it reads setup +36.6 ps at
+  SS and hold -9.95 ps at FF before its ECO, 982 hold cells and 5,733.4 um2
+  of cells. The top's one-route ECO (84 cells, 531 nets) was still routing at
+  the end of the session, so the top's ECO result, its sign-off, clock power
+  and the top's own power are open.
+- The top's detailed routing took 2 h 40 min at 14 threads, longer than
+  release 1.0's 94 minutes at 8 threads, so more threads do not shorten it on
+  this machine. With the slice's stages ahead of it and the top's synthesis waiting for the slice's final views,
   one `make signoff` comes out near 7 hours, over the 6-hour bound.
 - Mutants 1, 12 and 97 survive sign-off, whose bench cannot see inside the
   design. `make formal` proves that mutant 1 changes no output of `wcd_resync`,
