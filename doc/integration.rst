@@ -298,9 +298,9 @@ which takes hold margin from ``host_rsp_*`` and ``peer_tx_*`` at FF and setup
 budget from ``host_cmd_*`` at SS. Your tree must follow the new means. Until
 the release's routed sign-off replaces them, the figures below are estimates
 from the clock tree stage (estimated parasitics, the slice's final views;
-working build of commit ad19f72). On global-route wires the top's registers
-read later than at the tree stage, so expect the routed means to be somewhat
-higher.
+working build of commit ad19f72). On global-route wires the worst hold path
+of that build had its capturing register about 45 ps later at FF than the
+tree stage's mean, so the routed means may come out higher.
 
 ======  ================  ================  ======================
 Corner  Release 1.0 (ps)  Release 1.1 (ps)  Port registers from
