@@ -151,17 +151,19 @@ Global route
 The top at global route, drawn by ``scripts/layout_picture.py`` from a DEF of
 ``5_1_grt.odb`` with M6 and up hidden: the eight slices, region C with the
 register tree in the middle of the south half, and the peer port column at the
-west edge. No routed picture exists, since detailed routing did not end.
+west edge.
 
 The route stage's new hook (``flow/almond_wcd/pre_groute.tcl``) leaves hold
 repair to the ECO. Global routing ended with no overflow (10.72% of the
 resources) in 4 min 13 s, and its setup repair found one endpoint. The stage's
 report reads setup +17.9 ps and 19 hold endpoints under 0, the worst
--19.1 ps at ``return_data[18]`` from ``u_slice_2``: on global-route wires
-the trunk stages take 20 to 53 ps of wire each at FF against 38 ps a stage at
-the tree stage, so the register tree at the trunk's end arrives later while
-the slice feeds read as before, and the slices stand about 40 ps before the
-top's registers at FF.
+-19.1 ps at ``return_data[18]`` from ``u_slice_2``. In that path (FF,
+derated) the slice's pin is clocked at 257.1 ps, 270.6 ps nominal against
+270.3 ps at the tree stage, while the capturing register's clock arrives at
+515.7 ps, 491 ps nominal against the tree stage's register mean of 446.2 ps.
+Its trunk wires read 20.6 to 36.2 ps a stage and the wire from the trunk's
+end to the tree's first buffer 52.7 ps, so on global-route wires the register
+tree arrives later while the feed reads as before.
 
 Detailed routing
 ================
