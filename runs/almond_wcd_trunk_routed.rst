@@ -227,9 +227,13 @@ its first run on a top. Its log before the route:
    eco: 84 cells placed, 531 nets to reroute
 
 The eight hold misses are ``reg_wdata`` inputs into the BIST crossing's
-source registers (``u_cdc_bist.source_sent``), with 4,840 ps of setup. The ECO's detailed route was still running when the session
-closed, so its extracted slack, the skew step, the final report and the
-top's sign-off were not reached.
+source registers (``u_cdc_bist.source_sent``), with 4,840 ps of setup. The
+ECO's detailed route (14 threads) read 944 markers at 30% of its 0th pass
+after 15 minutes and 3,197 at 80% after 38 minutes, although its edits touch
+531 nets and the tree's M1 and M2 spacing was relaxed. Where those markers lie
+was not read, since the router writes its report only at the end. The route
+was still running when the session closed, so the ECO's extracted slack, the
+skew step, the final report and the top's sign-off were not reached.
 
 Before and after
 ================
