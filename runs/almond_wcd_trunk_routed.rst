@@ -232,8 +232,9 @@ ECO's detailed route (14 threads) read 944 markers at 30% of its 0th pass
 after 15 minutes and 3,197 at 80% after 38 minutes, although its edits touch
 531 nets and the tree's M1 and M2 spacing was relaxed. Where those markers lie
 was not read, since the router writes its report only at the end. The route
-was still running when the session closed, so the ECO's extracted slack, the
-skew step, the final report and the top's sign-off were not reached.
+was stopped unfinished at 45 minutes, before the end of the session, so the
+ECO's extracted slack, the skew step, the final report and the top's sign-off
+were not reached.
 
 Before and after
 ================

@@ -237,7 +237,7 @@ in :doc:`releases`.
      - ad19f72 (working build: slice ECO and sign-off, top from synthesis on
        the slice's final views)
      - slice: sign-off, SIGNOFF PASS (28 passed); top: detailed route and
-       final report, ECO route unfinished at the end of the session
+       final report, ECO route stopped unfinished at the end of the session
      - slice +80.6 (sign-off); top +26.1 at the tree stage, +17.9 at global
        route (flow report), +36.6 routed (ECO's reading)
      - 0

@@ -130,7 +130,7 @@ On the working build of commit ad19f72 (:doc:`almond_wcd_trunk_routed`) the
 slice went through its one-route ECO, its views and its sign-off, which gave
 SIGNOFF PASS, 28 passed. The top was then built from synthesis on the slice's
 final views and routed with no violation (setup +36.6 ps at SS, hold -9.95 ps
-at FF before its ECO), and its ECO was still routing when the session closed.
+at FF before its ECO), and its ECO was stopped unfinished in its route at the end of the session.
 No top of release 1.1 is signed off, and no clean release run has been made.
 
 ======================================  ===============  ==================  ==================

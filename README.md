@@ -93,8 +93,8 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
   hold (+8.1 ps at FF), and the top was routed regardless to measure the
   offset of this tree. Routed with no violation, it reads setup +36.6 ps at
   SS and hold -9.95 ps at FF before its ECO, 982 hold cells and 5,733.4 um2
-  of cells. The top's one-route ECO (84 cells, 531 nets) was still routing at
-  the end of the session, with 3,197 markers at 80% of its first pass, so the
+  of cells. The top's one-route ECO (84 cells, 531 nets) was stopped unfinished
+  at the end of the session, with 3,197 markers at 80% of its first pass, so the
   top's ECO result, its sign-off, clock power and the top's own power are
   open.
 - The top's detailed routing took 2 h 40 min at 14 threads, longer than
