@@ -135,9 +135,11 @@ Worst hold, FF (ps)                        +8.5                +8.1
 The worst setup path is a clock gate's enable in the peer receive path
 (``u_peer_rx.u_flit_gate.u_icg/ENA``), whose gate is clocked 210 ps before
 the launching register's leaf. The go lines still read NO-GO for setup and
-hold. Hold was not repaired toward the go figure: 9,160 endpoints read between
-10 and 31 ps at FF on the tree stage of this tree, and lifting them would take
-several times the budget of 2,000 delay cells. The top was routed to measure
+hold. Hold was not repaired toward the go figure: on trial t10 of this tree
+(the trim before its one-way taps, on the slice views written before the
+slice's ECO) 9,160 endpoints read between 10 and 31 ps at FF, and lifting them
+would take several times the budget of 2,000 delay cells. That count was not
+taken again on this run. The top was routed to measure
 this tree's own offset, against the rule of the go lines, because their 30 ps
 offset was measured on release 1.0's retapped chains, which this tree no
 longer has.

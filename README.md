@@ -13,8 +13,8 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 
 **Status: release 1.0 (commit 4acdb43) is signed off at both levels, and its
 top again at commit f408138.** For release 1.1 the slice has SIGNOFF PASS on
-the working build of commit ad19f72. The top of release 1.1 has reached
-detailed routing and is not signed off, so the table below gives release
+the working build of commit ad19f72. The top of release 1.1 is routed, its
+ECO did not finish and it is not signed off, so the table below gives release
 1.0's figures.
 
 ## Targets and results
@@ -71,8 +71,8 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
   edges (y from -0.009 to 379.089 um), cut back since commit 2ab858e.
 - Hold at FF is +1.1 ps at the top: met, with little margin.
 - Since commit 66a0f51 each ECO stage routes its edits once. The slice
-  ECO's route took 35 min at 8 threads and hold ended at +10.9 ps at FF, under the
-  stage's 12 ps selection (runs/almond_wcd_trunk_routed.rst); the top's
+  ECO's route took 35 min at 8 threads and hold ended at +10.9 ps at FF, under
+  the stage's 12 ps selection (runs/almond_wcd_trunk_routed.rst); the top's
   one-route ECO has not finished a run yet.
 - The top ECO's detailed routing takes about 29 minutes a pass with the tree's
   spacing rules kept from M3 up (2 h 28 min for two rounds). Without them it
@@ -99,8 +99,9 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
   open.
 - The top's detailed routing took 2 h 40 min at 14 threads, longer than
   release 1.0's 94 minutes at 8 threads, so more threads do not shorten it on
-  this machine. With the slice's stages ahead of it and the top's synthesis waiting for the slice's final views,
-  one `make signoff` comes out near 7 hours, over the 6-hour bound.
+  this machine. With the slice's stages ahead of it and the top's synthesis
+  waiting for the slice's final views, one `make signoff` comes out near 7
+  hours, over the 6-hour bound.
 - Mutants 1, 12 and 97 survive sign-off, whose bench cannot see inside the
   design. `make formal` proves that mutant 1 changes no output of `wcd_resync`,
   and `make formal-mutants` fails the rules that 12 and 97 break on each.
