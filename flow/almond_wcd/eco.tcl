@@ -87,6 +87,11 @@ foreach net [$block getNets] {
 # own spacing on M1 and M2, where the pins and the rails lie.
 relax_ndr_spacing {M1 M2}
 
+# Relax the rules above the routing layers
+# The route stage does this since the tree's 4 um rule on Pad was found to
+# double the router's work; a database routed before then gets it here.
+relax_ndr_above_routing
+
 global_route -start_incremental
 
 # Repeat each long clock wire every hop from its driver to its loads

@@ -80,7 +80,7 @@ top-route: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 # The global-route hook is given here, not in config.mk, so that it is an input
 # of this stage alone
 top-route: top-cts
-	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_FLOW_DIR)/pre_groute.tcl,PRE_GLOBAL_ROUTE_TCL=$(abspath $(TOP_FLOW_DIR))/pre_groute.tcl do-route,5_route.odb)
+	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_FLOW_DIR)/pre_groute.tcl $(TOP_ROOT)/flow/common/ndr_rules.tcl,PRE_GLOBAL_ROUTE_TCL=$(abspath $(TOP_FLOW_DIR))/pre_groute.tcl do-route,5_route.odb)
 
 # The stream merge takes the slice's GDS after its ECO, whose macros are empty
 SLICE_FINAL_GDS ?= $(TOP_ROOT)/build/slice/results/asap7/wcd_slice/eco/6_final.gds
@@ -101,4 +101,4 @@ TOP_ECO_RUN = FLOW_VARIANT=$(TOP_ECO_VARIANT) TOP_ECO_SOURCE=$(TOP_RESULTS) RUN_
 TOP_ECO_THREADS ?= 14
 top-eco: private TOP_THREADS = $(TOP_ECO_THREADS)
 top-eco: top-final
-	$(call top_stage,eco,$(TOP_STAMPS)/final $(SLICE_VIEWS)/wcd_slice_typical.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_skew.tcl $(TOP_ROOT)/flow/common/eco_tools.tcl $(TOP_ROOT)/flow/common/eco_extract.tcl $(TOP_CLOCK_TOOLS) $(TOP_ROOT)/constraints/almond_wcd.sdc,$(TOP_ECO_RUN),../$(TOP_ECO_VARIANT)/6_final.gds)
+	$(call top_stage,eco,$(TOP_STAMPS)/final $(SLICE_VIEWS)/wcd_slice_typical.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_skew.tcl $(TOP_ROOT)/flow/common/eco_tools.tcl $(TOP_ROOT)/flow/common/ndr_rules.tcl $(TOP_ROOT)/flow/common/eco_extract.tcl $(TOP_CLOCK_TOOLS) $(TOP_ROOT)/constraints/almond_wcd.sdc,$(TOP_ECO_RUN),../$(TOP_ECO_VARIANT)/6_final.gds)

@@ -7,3 +7,9 @@
 # in one route instead. A negative margin ends the flow's hold repair at once,
 # while setup is still repaired here.
 set ::env(HOLD_SLACK_MARGIN) -1000
+
+# Relax the tree's rules above the routing layers
+# The tree's 4 um spacing rule on Pad widened every detailed-routing worker's
+# halo and doubled the router's work (flow/common/ndr_rules.tcl).
+source [file join [file dirname [info script]] .. common ndr_rules.tcl]
+relax_ndr_above_routing

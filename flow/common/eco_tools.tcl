@@ -1,6 +1,7 @@
 # ECO routing and hold tools
 
 set ::eco_tools_dir [file dirname [file normalize [info script]]]
+source [file join $::eco_tools_dir ndr_rules.tcl]
 
 # Read routed parasitics at each corner
 # Read once, they serve the slow corner alone.
@@ -8,34 +9,6 @@ proc read_parasitics {spef corners} {
   foreach corner $corners {
     log_cmd read_spef -corner $corner $spef
   }
-}
-
-# Relax the tree's spacing rules to each layer's own spacing on the given layers
-# In a new session the detailed router reads the clock pins beside the M1 and M2
-# rails as breaking the tree's double-spacing rules, and no iteration can move a
-# pin or a rail. The rules keep double spacing on the layers above.
-proc relax_ndr_spacing {layer_names} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set relaxed 0
-  foreach rule [$block getNonDefaultRules] {
-    foreach layer_name $layer_names {
-      set layer [$tech findLayer $layer_name]
-      set layer_rule [$rule getLayerRule $layer]
-      if {$layer_rule ne "NULL"} {
-        $layer_rule setSpacing [$layer getSpacing]
-        incr relaxed
-      }
-    }
-  }
-  set ndr_nets 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      incr ndr_nets
-    }
-  }
-  puts "eco: [join $layer_names { and }] spacing relaxed in $relaxed layer rules of\
-    [llength [$block getNonDefaultRules]] rules on $ndr_nets nets"
 }
 
 # Return the signal and clock nets on the pins of the cells

@@ -41,6 +41,11 @@ remove_fillers
 # stays from M3 up.
 relax_ndr_spacing {M1 M2}
 
+# Relax the rules above the routing layers
+# The route stage does this since the tree's 4 um rule on Pad was found to
+# double the router's work; a database routed before then gets it here.
+relax_ndr_above_routing
+
 # Find register clock pins over the clock slew limit
 # The slow corner's slew is the largest, so the tree is held to the specification's
 # 60 ps there too.

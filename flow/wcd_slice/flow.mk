@@ -29,7 +29,7 @@ SLICE_PLACE_INPUTS = $(SLICE_DIR)/config.mk flow/common/scan_stitch.tcl flow/com
   flow/common/supply_connect.tcl
 SLICE_CTS_INPUTS = $(SLICE_DIR)/config.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
   flow/common/net_tools.tcl flow/common/scan_reorder.tcl
-SLICE_ROUTE_INPUTS = $(SLICE_DIR)/config.mk
+SLICE_ROUTE_INPUTS = $(SLICE_DIR)/config.mk $(SLICE_DIR)/pre_groute.tcl flow/common/ndr_rules.tcl
 SLICE_FINAL_INPUTS = $(SLICE_DIR)/config.mk
 
 # Run a stage only when the content of its inputs, or the previous stage, changed.
@@ -69,8 +69,10 @@ slice-cts: slice-place
 # them.
 SLICE_ROUTE_CORES ?= 14
 slice-route: private SLICE_CORES = $(SLICE_ROUTE_CORES)
+# The global-route hook is given here, not in config.mk, so that it is an input
+# of this stage alone
 slice-route: slice-cts
-	$(call slice_stage,route,cts,$(SLICE_ROUTE_INPUTS),do-route,5_route.odb)
+	$(call slice_stage,route,cts,$(SLICE_ROUTE_INPUTS),PRE_GLOBAL_ROUTE_TCL=$(abspath $(SLICE_DIR))/pre_groute.tcl do-route,5_route.odb)
 
 slice-final: slice-route
 	$(call slice_stage,final,route,$(SLICE_FINAL_INPUTS),do-finish,6_final.odb)
@@ -83,7 +85,7 @@ slice-gds: slice-final
 SLICE_ECO_VARIANT = eco
 SLICE_ECO_CORES ?= 14
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/wcd_slice/$(SLICE_ECO_VARIANT)
-SLICE_ECO_INPUTS = $(SLICE_DIR)/config.mk $(SLICE_DIR)/eco.tcl flow/common/eco_tools.tcl flow/common/eco_extract.tcl \
+SLICE_ECO_INPUTS = $(SLICE_DIR)/config.mk $(SLICE_DIR)/eco.tcl flow/common/eco_tools.tcl flow/common/ndr_rules.tcl flow/common/eco_extract.tcl \
   constraints/wcd_slice.sdc
 SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) NUM_CORES=$(SLICE_ECO_CORES)
 SLICE_ECO_RUN = FLOW_VARIANT=$(SLICE_ECO_VARIANT) NUM_CORES=$(SLICE_ECO_CORES) \
