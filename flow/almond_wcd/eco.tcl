@@ -102,8 +102,15 @@ dict for {net_name entry} $long_clock_nets {
   drive_through $loads $points $hop_cell clkrepeat
   puts [format "eco: clock net %s at %.1f ps of slew, %d repeaters" $net_name $worst [llength $points]]
 }
+
+# Split the clock leaves whose register pins pass the clock slew limit
+# Sign-off holds register clock pins to 60 ps at TT. On the first routed top of
+# the common trunk the leaf of the outlying sinks clksat_1, 56 registers over up
+# to 60 um, read 69.5 ps at TT on 22 of them and 69.0 ps at SS on 46, and no
+# other leaf passed 60 ps. Slew is the worst of the three loaded corners.
+split_slow_clock_leaves 60.0 ::edited ::changed_nets
 if {[llength $::edited]} {
-  puts "eco: [estimate_edits $::edited $::changed_nets] clock nets estimated after the repeaters"
+  puts "eco: [estimate_edits $::edited $::changed_nets] clock nets estimated after the clock edits"
 }
 
 # Run a repair command and mark the cells that it added or resized as edited

@@ -99,12 +99,21 @@ proc ::outline::derive {width height} {
     host [list [expr {$c_x + $width - $port_depth / 2.0}] [expr {$hy1 - $port_depth}] $hx1 $hy1]]
 
   # extra M5 pairs: one at region C's west edge, whose rails otherwise end 9.5 um
-  # from the first pair, and the peer port column at half pitch
+  # from the first pair, the peer port column at half pitch,
   lassign [dict get $::outline::straps M5] m5_width m5_gap m5_pitch m5_first
   variable m5_extra [list [expr {$c_x + 0.6}]]
   for {set x [expr {$m5_first + $m5_pitch / 2.0}]} {$x + $m5_width + $m5_gap < $x0 - $gap / 2.0 - 1.0} \
     {set x [expr {$x + $m5_pitch}]} {
     lappend m5_extra $x
+  }
+  # and region C at half pitch. Routed with the common clock trunk, about 70
+  # repeaters of the entry buses sat in two rows between two stacks 10.8 um
+  # apart at the top of region C, and their rails read 1.85% against 1.8%.
+  for {set x [expr {$m5_first + $m5_pitch / 2.0}]} {$x + $m5_width + $m5_gap < $c_x + $width - 1.0} \
+    {set x [expr {$x + $m5_pitch}]} {
+    if {$x > $c_x + 1.5} {
+      lappend m5_extra $x
+    }
   }
 
   # peer pipeline control registers on region C's west side, at mid height

@@ -114,6 +114,57 @@ proc centroid {pins {snap 0}} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# Split the clock leaves whose register pins pass a slew limit
+# The slowest registers of a leaf lie far from its buffer. A new buffer of the
+# leaf buffer's cell at their centroid, fed from the leaf buffer's own input,
+# takes them, so their latency grows by only a few ps. A leaf whose registers
+# are all slow has its buffer moved instead, and a leaf driven by a clock gate
+# is reported and left. Slew is the worst of the loaded corners. The new and
+# moved buffers and the split nets are added to the caller's two lists; their
+# parasitics are left for the caller to estimate.
+proc split_slow_clock_leaves {slew_limit edited_list nets_list} {
+  upvar 1 $edited_list edited $nets_list changed_nets
+  set slow_sinks {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+    if {$slew > $slew_limit} {
+      dict lappend slow_sinks [get_nets -of_objects $pin] $pin
+      puts [format "eco: %s at %.1f ps" [get_full_name $pin] $slew]
+    }
+  }
+  dict for {net sinks} $slow_sinks {
+    set leaf_net [sta::sta_to_db_net $net]
+    set leaf_buffer [[sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]] getInst]
+    set master [[$leaf_buffer getMaster] getName]
+    if {![string match BUF* $master]} {
+      puts "eco: [get_full_name $net] is driven by $master, not a buffer, and is not split"
+      continue
+    }
+    set input_net [[$leaf_buffer findITerm A] getNet]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    lassign [centroid $sinks 1] x y
+    if {[llength $loads] == [llength $sinks]} {
+      $leaf_buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      lappend edited $leaf_buffer
+      puts [format "eco: %s moved to %.1f %.1f for %d registers" [$leaf_buffer getName] $x $y [llength $sinks]]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master \
+      -load_pins $sinks -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split]]
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $input_net
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    lappend edited $inst
+    lappend changed_nets $leaf_net
+    puts [format "eco: %s at %.1f %.1f takes %d of %d registers from %s" [$inst getName] $x $y \
+      [llength $sinks] [llength $loads] [get_full_name $net]]
+  }
+  return [dict size $slow_sinks]
+}
+
 # Return the worst slack of paths to the pins
 # The arguments (-path_delay, -scenes) go to find_timing_paths.
 proc pin_slack {pins args} {

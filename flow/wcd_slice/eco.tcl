@@ -46,51 +46,13 @@ relax_ndr_spacing {M1 M2}
 # double the router's work; a database routed before then gets it here.
 relax_ndr_above_routing
 
-# Find register clock pins over the clock slew limit
+# Split the clock leaves whose register pins pass the clock slew limit
 # The slow corner's slew is the largest, so the tree is held to the specification's
 # 60 ps there too.
-set slew_limit 60.0
-set slow_sinks {}
-foreach pin [all_registers -clock_pins] {
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-  set vertex [lindex [$pin vertices] 0]
-  set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
-  if {$slew > $slew_limit} {
-    dict lappend slow_sinks [get_nets -of_objects $pin] $pin
-    puts [format "eco: %s at %.1f ps" [get_full_name $pin] $slew]
-  }
-}
-
-# Split the slow clock leaves
-# Those registers lie far from their leaf buffer. A new buffer at their centroid,
-# fed from the leaf buffer's own input, takes them, so their latency grows by only
-# a few ps. A leaf whose registers are all slow has its buffer moved instead.
 global_route -start_incremental
 set edited {}
 set changed_nets {}
-dict for {net sinks} $slow_sinks {
-  set leaf_net [sta::sta_to_db_net $net]
-  set leaf_buffer [[sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]] getInst]
-  set input_net [[$leaf_buffer findITerm A] getNet]
-  set loads [get_pins -of_objects $net -filter "direction==input"]
-  lassign [centroid $sinks 1] x y
-  if {[llength $loads] == [llength $sinks]} {
-    $leaf_buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    lappend edited $leaf_buffer
-    puts [format "eco: %s moved to %.1f %.1f for %d registers" [$leaf_buffer getName] $x $y [llength $sinks]]
-    continue
-  }
-  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
-    -load_pins $sinks -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split]]
-  set input [$inst findITerm A]
-  $input disconnect
-  $input connect $input_net
-  [[$inst findITerm Y] getNet] setSigType CLOCK
-  lappend edited $inst
-  lappend changed_nets $leaf_net
-  puts [format "eco: %s at %.1f %.1f takes %d of %d registers from %s" [$inst getName] $x $y \
-    [llength $sinks] [llength $loads] [get_full_name $net]]
-}
+split_slow_clock_leaves 60.0 edited changed_nets
 
 # Estimate the edited clock nets
 # Hold is judged on the tree as it will stand. The nets of the new and moved leaf
