@@ -385,8 +385,9 @@ the slice's clock tree database), recorded in :doc:`../runs/almond_wcd_trunk_tre
        their nominal value. On the final slice views the slices read +5.4 to
        +42.6 ps at SS and -17.0 to -4.3 ps at FF.
      - tree-stage report (per slice, SS, TT, FF), record
-       :doc:`../runs/almond_wcd_trunk_routed`; routed setup and hold on slice
-       paths not yet run
+       :doc:`../runs/almond_wcd_trunk_routed`; after the ECO of commit
+       6a86d43 sign-off's slack check passed at every corner (setup +42.6 ps at
+       SS, hold +3.0 ps at FF, :doc:`../runs/almond_wcd_trunk_signoff`)
    * - The feed's scaling from FF to SS was taken from the register tree (1.65),
        but a repeated wire scales less, and trunk stages scale like buffers.
      - serious
@@ -403,7 +404,9 @@ the slice's clock tree database), recorded in :doc:`../runs/almond_wcd_trunk_tre
        and 268 lockup latches on cts8, 982 hold cells and 323 lockup latches
        on the final slice views (commit ad19f72). The 1,122 shift paths
        between leaves of that run read under 10 ps on 325 of them.
-     - tree-stage report and the flow's log; routed count not yet run
+     - tree-stage report and the flow's log; after the ECO of 6a86d43 the
+       design figures count 990 hold cells (record
+       :doc:`../runs/almond_wcd_trunk_signoff`)
    * - Scan shift: lockup latches on leaves built earlier, hold at TT not
        repaired, and a latch banned at synchronizer first stages without a
        reason.
@@ -413,8 +416,9 @@ the slice's clock tree database), recorded in :doc:`../runs/almond_wcd_trunk_tre
        of a first stage would put a second state element between the
        crossing's source and its synchronizer, so none is placed there (none
        was needed in cts8). TT is checked by sign-off.
-     - tree-stage log (268 latches, 0 paths at first stages); scan shift
-       simulation and sign-off at TT not yet run on the new tree
+     - tree-stage log (268 latches, 0 paths at first stages); on the 6a86d43
+       build scan shift passed all 36 top chains and sign-off's hold passed at
+       TT
    * - Port skew is judged per register, and the peer column's gates spread
        along 150 um.
      - serious
@@ -428,12 +432,16 @@ the slice's clock tree database), recorded in :doc:`../runs/almond_wcd_trunk_tre
      - The trunk, taps and pads are sized from the slice views in each run,
        so a new view gives a new balance without a script change. Tree stage:
        625.5 ps at SS against 700 on cts8, 607.7 ps on the final slice views.
-     - tree-stage report; routed figure not yet run
+     - tree-stage report; on the 6a86d43 build 539.3 ps at SS (design
+       figures on sign-off's SPEF)
    * - Clock slew on trunk stages, feed ends and slice pins is not planned.
      - moderate
      - Trunk and feeds use BUFx16f at 100 to 120 um, whose slew at the
        ``u_slice_4`` pin read 24 ps in the feed trial.
-     - feed trial; sign-off ``electrical`` not yet run
+     - feed trial; on the 6a86d43 build sign-off's ``electrical`` passed and
+       its clock-pin slew failed on one leaf of the outlying sinks (69.5 ps at
+       TT), which the ECO splits since commit dd27b4e (next build not yet
+       signed off)
    * - The pessimism table covers FF only, and the slice's clock-tree-path
        arcs may not be derated.
      - minor

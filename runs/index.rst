@@ -249,3 +249,15 @@ in :doc:`releases`.
        cells)
      - slice 4,430.9 um2 of cells (sign-off); top 5,733.4 um2 of cells
        routed
+   * - :doc:`almond_wcd_trunk_signoff`
+     - 6a86d43 (top ECO on the routed top of the ad19f72 working build; slice
+       of ad19f72)
+     - top: ECO and sign-off, SIGNOFF FAIL (27 passed; ir, clocks); own checks
+       scan 36/36, reset 5/5, BIST 20/20, design figures 7/7
+     - +42.6 (sign-off)
+     - 0
+     - +3.0 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc pass); ECO route 28.5 min at 14 threads
+     - 990 hold cells, 2,040 clock cells (design figures)
+     - 5,739.1 um2 of cells (sign-off)

@@ -13,9 +13,13 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 
 **Status: release 1.0 (commit 4acdb43) is signed off at both levels, and its
 top again at commit f408138.** For release 1.1 the slice has SIGNOFF PASS on
-the working build of commit ad19f72. The top of release 1.1 is routed, its
-ECO did not finish and it is not signed off, so the table below gives release
-1.0's figures.
+the working build of commit ad19f72. The top of release 1.1 went through its
+ECO and sign-off on that build (commit 6a86d43) and reads SIGNOFF FAIL on two
+items, IR drop (1.85% against 1.8%) and clock-pin slew (69.5 ps against 60 ps
+at TT on one leaf), with every release 1.1 target of its own met
+(runs/almond_wcd_trunk_signoff.rst). Commit dd27b4e carries the fixes of both
+and has not been signed off yet, so the table below gives release 1.0's
+figures.
 
 ## Targets and results
 
@@ -72,36 +76,35 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
 - Hold at FF is +1.1 ps at the top: met, with little margin.
 - Since commit 66a0f51 each ECO stage routes its edits once. The slice
   ECO's route took 35 min at 8 threads and hold ended at +10.9 ps at FF, under
-  the stage's 12 ps selection (runs/almond_wcd_trunk_routed.rst); the top's
-  one-route ECO has not finished a run yet.
-- The top ECO's detailed routing takes about 29 minutes a pass with the tree's
-  spacing rules kept from M3 up (2 h 28 min for two rounds). Without them it
-  takes 9 minutes, but rerouted nets beside the clock wires moved port skew.
-  The release's whole ECO stage took 1 h 47 min.
+  the stage's 12 ps selection (runs/almond_wcd_trunk_routed.rst). The top's
+  one-route ECO took 64 min at 14 threads, its route 28.5 min
+  (runs/almond_wcd_trunk_signoff.rst).
 - The skew step measures port registers from their own mean, while sign-off
   and the design figures use the mean of all registers on the clock (about
   15 ps earlier).
-- Release 1.1 is in progress, and none of it is signed off yet. The slice of
-  release 1.1 (tree stage with its 559 dummy loads kept, one-route ECO) has
-  SIGNOFF PASS, 28 passed, on the working build of commit ad19f72, with setup
-  +80.6 ps, hold +10.9 ps at FF and 32.24 mW (runs/almond_wcd_trunk_routed.rst).
-  Its hold is 1.1 ps under the ECO's 12 ps selection. The top's common clock
-  trunk was built on the slice's final views: at the tree stage `core_clk`
-  reads a mean of 607.7 ps at SS, with 982 hold cells, 323 lockup latches and
-  2,066 clock cells, and the slices lie -17.0 to -4.3 ps from the register
-  mean at FF. The tree stage's go lines read NO-GO for setup (+26.1 ps) and
-  hold (+8.1 ps at FF), and the top was routed regardless to measure the
-  offset of this tree. Routed with no violation, it reads setup +36.6 ps at
-  SS and hold -9.95 ps at FF before its ECO, 982 hold cells and 5,733.4 um2
-  of cells. The top's one-route ECO (84 cells, 531 nets) was stopped unfinished
-  at the end of the session, with 3,197 markers at 80% of its first pass, so the
-  top's ECO result, its sign-off, clock power and the top's own power are
-  open.
-- The top's detailed routing took 2 h 40 min at 14 threads, longer than
-  release 1.0's 94 minutes at 8 threads, so more threads do not shorten it on
-  this machine. With the slice's stages ahead of it and the top's synthesis
-  waiting for the slice's final views, one `make signoff` comes out near 7
-  hours, over the 6-hour bound.
+- Release 1.1 is not signed off. On the working build of ad19f72 (top ECO of
+  6a86d43) the top meets every target of the release's own table: 990 hold
+  cells, 2,040 clock cells, 5,739.1 um2 of cells, clock cells 5.385 mW at TT,
+  the top's own power 16.10 mW, `core_clk` mean latency 539.3 ps at SS, hold
+  +3.0 ps at FF and setup +42.6 ps at SS, with scan shift 36 of 36, reset 5
+  of 5 and BIST 20 of 20. Its sign-off fails on IR drop (VDD 1.85% at a clump
+  of entry-bus repeaters at the top of region C) and on clock-pin slew (22
+  registers of the leaf `clksat_1` at 69.5 ps at TT). Commit dd27b4e adds M5
+  pairs at half pitch over region C and has both ECOs split clock leaves over
+  60 ps; both need a new build and sign-off.
+- The tree stage's go lines read NO-GO for this tree (setup +26.1 ps, hold
+  +8.1 ps at FF); it was routed regardless, and routing cost it no setup and
+  18 ps of hold before the ECO (runs/almond_wcd_trunk_routed.rst).
+- The detailed router had twice the work it needed on both levels: the tree's
+  rules double the Pad layer's 2 um spacing, and the router takes the halo of
+  every worker from the largest rule. Since commit 6a86d43 the route stages
+  and ECOs set the rules above the routing layers to the layers' own spacing:
+  the slice's passes 0 to 3 took 4.6 h of CPU instead of 10.8 h with the same
+  markers, and the top ECO's first pass 12 min instead of 46 min. No whole
+  `make signoff` has been timed with it; the stage times measured so far put
+  one run at about 6 hours, at the bound, with the top's sign-off (73 min on
+  a shared machine) and its ECO (64 min) the largest steps after routing
+  (runs/almond_wcd_trunk_signoff.rst).
 - Mutants 1, 12 and 97 survive sign-off, whose bench cannot see inside the
   design. `make formal` proves that mutant 1 changes no output of `wcd_resync`,
   and `make formal-mutants` fails the rules that 12 and 97 break on each.
