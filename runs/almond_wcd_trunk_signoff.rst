@@ -224,12 +224,69 @@ Verdict                                        SIGNOFF PASS     SIGNOFF FAIL (ir
 Every target of the table is met on this build, but the build is not signed
 off, so none of it is release 1.1's result.
 
+Stage times and the release run
+===============================
+
+Measured stages with the halo change, and the rest from the last runs, in
+the order of one ``make signoff``. The slice's route and ECO below are those
+of the next build (commit dd27b4e), which ran with the top's sign-off above
+sharing the machine for its first 40 minutes.
+
+=====================================  ========  =========  ==========================================
+Stage                                  Threads   Time       Source
+=====================================  ========  =========  ==========================================
+slice synthesis to clock tree          8         12 min     ad19f72 build's logs
+slice global and detailed route        14        52 min     dd27b4e build (7 + 44 min; 97 min of
+                                                            detailed route at 8 threads before)
+slice final report                     8         3.5 min    dd27b4e build
+slice ECO (98 cells, route 13.6 min)   14        24.5 min   dd27b4e build (50 min at 8 threads before)
+slice views, three sessions            8         7 min      ad19f72 and dd27b4e builds
+slice sign-off beside the top's        4         47 min     ad19f72 build (the top's route waits for
+synthesis to clock tree (32 min)                            it, so it adds about 15 min)
+top global route                       14        10 min     ad19f72 build
+top detailed route                     14        about 70   estimate: 2 h 40 min before the change,
+                                                 min        over the 2.2 to 2.4 times less work
+                                                            measured on the slice
+top final report                       8         7.5 min    ad19f72 build
+top ECO                                14        64 min     this record
+top sign-off, simulations beside it    11        73 min     this record, on a shared machine
+``make handoff``                       1         a few min  release 1.0's clean run
+=====================================  ========  =========  ==========================================
+
+These add up to about 6 h 10 min, over the 6-hour bound. Release 1.0's two
+sign-off runs took 56 minutes together, so the top's alone on an idle machine
+may take some 45 minutes, which would bring one run near 5 h 40 min: still
+too close to the bound to start the release run on. The candidates
+are the slice's sign-off gating the top's route (15 min), the ECO variant's
+own final report and GDS merge (14 min of the top's ECO) and the top's
+detailed route, which has not been timed with the change.
+
 Next build
 ==========
 
-Commit dd27b4e carries both fixes. ``build/`` was then rebuilt from the
-slice's route (with the halo change) and the top's floorplan (with the new
-M5 pairs); how far it came is in the runs table and the README.
+Commit dd27b4e carries both fixes and the halo change. ``build/`` was then
+rebuilt with it at the flow's pinned thread counts: the slice from its route
+stage, the top from synthesis on the new slice views.
+
+* Slice: route stage 52 min (global route 7, detailed route 44 min at 14
+  threads, 13,508 markers after the 0th pass as in the trial), final report
+  3.5 min, ECO 24.5 min (the shared leaf split moved the same 2, 6 and 6
+  registers of three leaves as before; 94 delay cells against 95; 97 cells
+  and 196 nets routed in 816 s), views 7.6 min. Its
+  sign-off (``signoff run signoff/wcd_slice.toml -j 4 --record``, beside the
+  top's synthesis to clock tree) gave SIGNOFF PASS, 28 passed: setup +80.0
+  ps, hold +11.6 ps at FF, 32.242 mW, 4,430.9 um2, 259,425 um of wire, all
+  within a fraction of a percent of the ad19f72 build
+  (runs/reports/wcd_slice_signoff_dd27b4e.txt). Its ``--record`` is
+  committed in runs/signoff.csv. Scan shift 4 of 4, reset 6 of 6 and the
+  slice's design figures 2 of 2 passed.
+* Top: synthesis to clock tree in 29 min (8 threads); the tree stage read
+  setup +41.0 ps and hold +10.0 ps after its repairs (the flow's reading).
+  The new grid has 21 M5 VDD straps over region C, 5.4 um apart, and no top
+  M5 pin lies within 40 nm of a strap. Global routing ended with no overflow
+  (624,279 um). Detailed routing started at 04:55 UTC and was still running
+  when the session ended, so the top's route time with the halo change, its
+  ECO and its sign-off are still to come.
 
 Not run
 =======

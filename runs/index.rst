@@ -261,3 +261,14 @@ in :doc:`releases`.
      - 0 (sign-off drc pass); ECO route 28.5 min at 14 threads
      - 990 hold cells, 2,040 clock cells (design figures)
      - 5,739.1 um2 of cells (sign-off)
+   * - :doc:`almond_wcd_trunk_signoff` (next build)
+     - dd27b4e (working build: slice from its route, top from synthesis)
+     - slice: sign-off, SIGNOFF PASS (28 passed), own checks passed; top:
+       global route, detailed route running at the end of the session
+     - slice +80.0 (sign-off); top +41.0 at the tree stage (flow report)
+     - 0
+     - slice +11.6 at FF (sign-off); top +10.0 at the tree stage
+     - top 0
+     - slice 0 (sign-off drc pass)
+     - slice ECO: 97 cells (3 clock splits, 94 delay cells)
+     - slice 4,430.9 um2 of cells (sign-off)

@@ -24,15 +24,15 @@ wcd_slice,bench_host_updates_per_kcycle,1000
 wcd_slice,bench_host_updates_per_kcycle_near_round_trip_limit,1000
 wcd_slice,bench_host_updates_per_kcycle_twice_round_trip_limit,546.4
 wcd_slice,bench_partner_records_per_kcycle,858.9
-wcd_slice,cell_area_um2,4430.93
+wcd_slice,cell_area_um2,4430.88
 wcd_slice,core_area_um2,19346
 wcd_slice,die_area_um2,19656
 wcd_slice,excepted_endpoints,0
 wcd_slice,exceptions,1
-wcd_slice,hold_slack_ns,0.010905
+wcd_slice,hold_slack_ns,0.011639
 wcd_slice,period_ns,1.176
-wcd_slice,power_mw,32.2419
-wcd_slice,setup_slack_ns,0.080578
+wcd_slice,power_mw,32.242
+wcd_slice,setup_slack_ns,0.07999
 wcd_slice,synth_cells,23214
 wcd_slice,timed_endpoints,26352
-wcd_slice,wire_length_um,259443
+wcd_slice,wire_length_um,259425

@@ -13,13 +13,14 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 
 **Status: release 1.0 (commit 4acdb43) is signed off at both levels, and its
 top again at commit f408138.** For release 1.1 the slice has SIGNOFF PASS on
-the working build of commit ad19f72. The top of release 1.1 went through its
-ECO and sign-off on that build (commit 6a86d43) and reads SIGNOFF FAIL on two
+the working builds of commits ad19f72 and dd27b4e. The top of release 1.1
+went through its ECO (scripts of commit 6a86d43) and sign-off on the ad19f72
+build and reads SIGNOFF FAIL on two
 items, IR drop (1.85% against 1.8%) and clock-pin slew (69.5 ps against 60 ps
 at TT on one leaf), with every release 1.1 target of its own met
 (runs/almond_wcd_trunk_signoff.rst). Commit dd27b4e carries the fixes of both
-and has not been signed off yet, so the table below gives release 1.0's
-figures.
+and has not been signed off yet: its rebuild had reached the top's detailed
+routing when the session ended. The table below gives release 1.0's figures.
 
 ## Targets and results
 
@@ -57,6 +58,7 @@ markers (394,709), the bench's longest run and a run time changed.
 |---|---|---|
 | both (release 1.0) | 4acdb43 | clean checkout: `make signoff` SIGNOFF PASS on the slice (29 passed) and the top (30 passed), own checks 8 of 8, `signoff run --release` PASS on each level |
 | top | f408138 | rebuild after the M9 strap trim (commit 2ab858e) with the release's netlist, placement, signal wiring, SPEF and ECO edits: SIGNOFF PASS, 30 passed, own checks 8 of 8, `make handoff` 29 files with its GDS check 4 of 4 (runs/reports/handoff_f408138.txt) |
+| slice (release 1.1 working build, not a release) | dd27b4e | `signoff run --record`: SIGNOFF PASS, 28 passed; own checks scan 4 of 4, reset 6 of 6, design figures 2 of 2 (runs/reports/wcd_slice_signoff_dd27b4e.txt) |
 | slice | 4acdb43 | release 1.0's whole run (up to f408138 only the shared testbench changed for it, and `make ci` passed its bench, coverage and mutants checks) |
 
 No clean-checkout run and no `signoff run --release` have been made since the
