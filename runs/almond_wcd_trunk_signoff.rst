@@ -244,22 +244,22 @@ slice views, three sessions            8         7 min      ad19f72 and dd27b4e 
 slice sign-off beside the top's        4         47 min     ad19f72 build (the top's route waits for
 synthesis to clock tree (32 min)                            it, so it adds about 15 min)
 top global route                       14        10 min     ad19f72 build
-top detailed route                     14        about 70   estimate: 2 h 40 min before the change,
-                                                 min        over the 2.2 to 2.4 times less work
-                                                            measured on the slice
+top detailed route                     14        about 60   estimate: passes 0 and 1 took 33 min on
+                                                 min        the dd27b4e build against 99 min before
+                                                            (2 h 40 min in all before)
 top final report                       8         7.5 min    ad19f72 build
 top ECO                                14        64 min     this record
 top sign-off, simulations beside it    11        73 min     this record, on a shared machine
 ``make handoff``                       1         a few min  release 1.0's clean run
 =====================================  ========  =========  ==========================================
 
-These add up to about 6 h 10 min, over the 6-hour bound. Release 1.0's two
+These add up to about 6 h, at the 6-hour bound. Release 1.0's two
 sign-off runs took 56 minutes together, so the top's alone on an idle machine
-may take some 45 minutes, which would bring one run near 5 h 40 min: still
+may take some 45 minutes, which would bring one run near 5 h 30 min: still
 too close to the bound to start the release run on. The candidates
-are the slice's sign-off gating the top's route (15 min), the ECO variant's
-own final report and GDS merge (14 min of the top's ECO) and the top's
-detailed route, which has not been timed with the change.
+are the slice's sign-off gating the top's route (15 min) and the ECO
+variant's own final report and GDS merge (14 min of the top's ECO); the top's
+whole detailed route has not been timed with the change.
 
 Next build
 ==========
@@ -284,9 +284,12 @@ stage, the top from synthesis on the new slice views.
   setup +41.0 ps and hold +10.0 ps after its repairs (the flow's reading).
   The new grid has 21 M5 VDD straps over region C, 5.4 um apart, and no top
   M5 pin lies within 40 nm of a strap. Global routing ended with no overflow
-  (624,279 um). Detailed routing started at 04:55 UTC and was still running
-  when the session ended, so the top's route time with the halo change, its
-  ECO and its sign-off are still to come.
+  (624,279 um). Detailed routing started at 04:55 UTC at 14 threads: its
+  0th pass took 16 min 21 s (3.0 h of CPU, 15,423 markers) and its 1st 16 min
+  21 s (2,015 markers), against 42 min 33 s and 56 min 24 s on the ad19f72
+  build (14,907 and 1,989 markers). It was still in its 2nd pass when the
+  session ended, so the top's whole route time, its ECO and its sign-off are
+  still to come.
 
 Not run
 =======

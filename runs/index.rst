@@ -264,7 +264,8 @@ in :doc:`releases`.
    * - :doc:`almond_wcd_trunk_signoff` (next build)
      - dd27b4e (working build: slice from its route, top from synthesis)
      - slice: sign-off, SIGNOFF PASS (28 passed), own checks passed; top:
-       global route, detailed route running at the end of the session
+       global route, detailed route (passes 0 and 1 in 33 min) running at the
+       end of the session
      - slice +80.0 (sign-off); top +41.0 at the tree stage (flow report)
      - 0
      - slice +11.6 at FF (sign-off); top +10.0 at the tree stage

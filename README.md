@@ -102,11 +102,12 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
   every worker from the largest rule. Since commit 6a86d43 the route stages
   and ECOs set the rules above the routing layers to the layers' own spacing:
   the slice's passes 0 to 3 took 4.6 h of CPU instead of 10.8 h with the same
-  markers, and the top ECO's first pass 12 min instead of 46 min. No whole
-  `make signoff` has been timed with it; the stage times measured so far put
-  one run at about 6 hours, at the bound, with the top's sign-off (73 min on
-  a shared machine) and its ECO (64 min) the largest steps after routing
-  (runs/almond_wcd_trunk_signoff.rst).
+  markers, the top ECO's first pass 12 min instead of 46 min, and the top
+  route's first two passes 33 min instead of 99 min. No whole `make signoff`
+  has been timed with it; the stage times measured so far put one run at
+  5.5 to 6 hours, too close to the 6-hour bound, with the top's sign-off (73
+  min on a shared machine) and its ECO (64 min) the largest steps after
+  routing (runs/almond_wcd_trunk_signoff.rst).
 - Mutants 1, 12 and 97 survive sign-off, whose bench cannot see inside the
   design. `make formal` proves that mutant 1 changes no output of `wcd_resync`,
   and `make formal-mutants` fails the rules that 12 and 97 break on each.
