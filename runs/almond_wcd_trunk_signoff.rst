@@ -239,10 +239,10 @@ slice synthesis to clock tree          8         12 min     ad19f72 build's logs
 slice global and detailed route        14        52 min     dd27b4e build (7 + 44 min; 97 min of
                                                             detailed route at 8 threads before)
 slice final report                     8         3.5 min    dd27b4e build
-slice ECO (98 cells, route 13.6 min)   14        24.5 min   dd27b4e build (50 min at 8 threads before)
+slice ECO (97 cells, route 13.6 min)   14        24.5 min   dd27b4e build (50 min at 8 threads before)
 slice views, three sessions            8         7 min      ad19f72 and dd27b4e builds
-slice sign-off beside the top's        4         47 min     ad19f72 build (the top's route waits for
-synthesis to clock tree (32 min)                            it, so it adds about 15 min)
+slice sign-off beside the top's        4         36.5 min   dd27b4e build (the top's route waits for
+synthesis to clock tree (29 min)                            it, so it adds about 8 min)
 top global route                       14        10 min     ad19f72 build
 top detailed route                     14        about 60   estimate: passes 0 and 1 took 33 min on
                                                  min        the dd27b4e build against 99 min before
@@ -253,11 +253,11 @@ top sign-off, simulations beside it    11        73 min     this record, on a sh
 ``make handoff``                       1         a few min  release 1.0's clean run
 =====================================  ========  =========  ==========================================
 
-These add up to about 6 h, at the 6-hour bound. Release 1.0's two
+These add up to about 5 h 55 min, at the 6-hour bound. Release 1.0's two
 sign-off runs took 56 minutes together, so the top's alone on an idle machine
 may take some 45 minutes, which would bring one run near 5 h 30 min: still
 too close to the bound to start the release run on. The candidates
-are the slice's sign-off gating the top's route (15 min) and the ECO
+are the slice's sign-off gating the top's route (8 min) and the ECO
 variant's own final report and GDS merge (14 min of the top's ECO); the top's
 whole detailed route has not been timed with the change.
 
