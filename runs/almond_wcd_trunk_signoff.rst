@@ -287,9 +287,9 @@ stage, the top from synthesis on the new slice views.
   (624,279 um). Detailed routing started at 04:55 UTC at 14 threads: its
   0th pass took 16 min 21 s (3.0 h of CPU, 15,423 markers) and its 1st 16 min
   21 s (2,015 markers), against 42 min 33 s and 56 min 24 s on the ad19f72
-  build (14,907 and 1,989 markers). It was still in its 2nd pass when the
-  session ended, so the top's whole route time, its ECO and its sign-off are
-  still to come.
+  build (14,907 and 1,989 markers), and its 2nd 13 min 59 s (1,430 markers,
+  32 min 16 s before). It was in its 3rd pass when the session ended, so the
+  top's whole route time, its ECO and its sign-off are still to come.
 
 Not run
 =======
