@@ -27,11 +27,13 @@ SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 #                                    two simulations (1 each)
 #   top route, final and ECO         14 (final 8), beside at most the slice's
 #                                    design figures (1)
-#   top sign-off                     11, beside the top's three simulations
+#   top sign-off                     12, beside the top's three simulations
+#                                    (its DRC windows, one thread each, were
+#                                    its last 35 minutes alone at 11)
 #   flat timing, top design figures  1 each
 SIGNOFF_JOBS ?= 4
 SLICE_SIGNOFF_THREADS ?= 4
-TOP_SIGNOFF_THREADS ?= 11
+TOP_SIGNOFF_THREADS ?= 12
 
 # A dry run (make -n) goes down into the sub-makes but writes no log
 SIGNOFF_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))

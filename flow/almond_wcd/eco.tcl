@@ -162,7 +162,10 @@ for {set pass 1} {$pass <= $rounds} {incr pass} {
     set misses [expr {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0
                       || [sta::max_slew_violation_count] > 0}]
     if {!$misses} break
-    puts "eco: round [expr {$pass - 1}] left a miss, round $pass follows"
+    puts [format "eco: round %d left a miss (worst setup %.2f ps, worst hold %.2f ps, %d pins over their slew limit), round %d follows" \
+      [expr {$pass - 1}] [sta::worst_slack -max] [sta::worst_slack -min] \
+      [sta::max_slew_violation_count] $pass]
+    report_check_types -max_slew -violators
     global_route -start_incremental
   }
   # Slew on the routed parasitics

@@ -82,23 +82,32 @@ top-route: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 top-route: top-cts
 	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_FLOW_DIR)/pre_groute.tcl $(TOP_ROOT)/flow/common/ndr_rules.tcl,PRE_GLOBAL_ROUTE_TCL=$(abspath $(TOP_FLOW_DIR))/pre_groute.tcl do-route,5_route.odb)
 
-# The stream merge takes the slice's GDS after its ECO, whose macros are empty
+# The stream merge takes the slice's GDS after its ECO, whose macros are empty.
+# final_write.tcl takes the place of ORFS's final report step (do-6_report): it
+# writes the same database, DEF, netlist and SPEF, without the step's IR
+# analysis and metrics report, which nothing reads.
 SLICE_FINAL_GDS ?= $(TOP_ROOT)/build/slice/results/asap7/wcd_slice/eco/6_final.gds
+TOP_FINAL_WRITE = RUN_LOG_NAME_STEM=6_final_write run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/final_write.tcl
+TOP_FINAL_RUN = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+  && $(TOP_ORFS) $(TOP_FINAL_WRITE) \
+  && $(TOP_ORFS) ADDITIONAL_GDS=$(SLICE_FINAL_GDS) GDS_ALLOW_EMPTY=fake.* do-gds
 top-final: top-route
-	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FLOW_DIR)/layer_rc.tcl $(SLICE_FINAL_GDS),ADDITIONAL_GDS=$(SLICE_FINAL_GDS) GDS_ALLOW_EMPTY=fake.* do-finish do-gds,6_final.gds)
+	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_FLOW_DIR)/final_write.tcl $(SLICE_FINAL_GDS),$(TOP_FINAL_RUN),6_final.gds)
 
 # Scripted ECO on the routed top, written as the variant eco: eco.tcl edits
-# 6_final.odb and writes 6_1_fill.odb, and ORFS's final report and GDS steps follow
+# 6_final.odb and writes 6_1_fill.odb, eco_skew.tcl writes it back,
+# final_write.tcl writes the final database, DEF, netlist and SPEF as in the
+# final stage, and ORFS's GDS step follows
 TOP_ECO_VARIANT = eco
 TOP_ECO_RUN = FLOW_VARIANT=$(TOP_ECO_VARIANT) TOP_ECO_SOURCE=$(TOP_RESULTS) RUN_LOG_NAME_STEM=6_eco \
   run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/eco.tcl \
   && $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_skew \
   run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/eco_skew.tcl \
-  && $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report \
+  && $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) $(TOP_FINAL_WRITE) \
   && $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ADDITIONAL_GDS=$(SLICE_FINAL_GDS) GDS_ALLOW_EMPTY=fake.* do-gds
 
 .PHONY: top-eco
 TOP_ECO_THREADS ?= 14
 top-eco: private TOP_THREADS = $(TOP_ECO_THREADS)
 top-eco: top-final
-	$(call top_stage,eco,$(TOP_STAMPS)/final $(SLICE_VIEWS)/wcd_slice_typical.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_skew.tcl $(TOP_ROOT)/flow/common/eco_tools.tcl $(TOP_ROOT)/flow/common/ndr_rules.tcl $(TOP_ROOT)/flow/common/eco_extract.tcl $(TOP_CLOCK_TOOLS) $(TOP_ROOT)/constraints/almond_wcd.sdc,$(TOP_ECO_RUN),../$(TOP_ECO_VARIANT)/6_final.gds)
+	$(call top_stage,eco,$(TOP_STAMPS)/final $(SLICE_VIEWS)/wcd_slice_typical.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_skew.tcl $(TOP_FLOW_DIR)/final_write.tcl $(TOP_ROOT)/flow/common/eco_tools.tcl $(TOP_ROOT)/flow/common/ndr_rules.tcl $(TOP_ROOT)/flow/common/eco_extract.tcl $(TOP_CLOCK_TOOLS) $(TOP_ROOT)/constraints/almond_wcd.sdc,$(TOP_ECO_RUN),../$(TOP_ECO_VARIANT)/6_final.gds)

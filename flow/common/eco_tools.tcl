@@ -114,14 +114,46 @@ proc centroid {pins {snap 0}} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# Return the half of a leaf's load pins farther from its buffer along the longer
+# side of their bounding box
+proc halve_loads {loads leaf_buffer} {
+  set points {}
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend points [list $pin $x $y]
+  }
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lrange $sorted 0 [expr {$half - 1}]]
+  set upper [lrange $sorted $half end]
+  # The far half is the one whose centroid lies farther from the buffer
+  lassign [$leaf_buffer getLocation] bx by
+  set b [expr {$axis == 1 ? $bx : $by}]
+  set mean_lower [expr {[tcl::mathop::+ {*}[lmap p $lower {lindex $p $axis}]] / double([llength $lower])}]
+  set mean_upper [expr {[tcl::mathop::+ {*}[lmap p $upper {lindex $p $axis}]] / double([llength $upper])}]
+  set far [expr {abs($mean_upper - $b) >= abs($mean_lower - $b) ? $upper : $lower}]
+  return [lmap p $far {lindex $p 0}]
+}
+
 # Split the clock leaves whose register pins pass a slew limit
 # The slowest registers of a leaf lie far from its buffer. A new buffer of the
 # leaf buffer's cell at their centroid, fed from the leaf buffer's own input,
-# takes them, so their latency grows by only a few ps. A leaf whose registers
-# are all slow has its buffer moved instead, and a leaf driven by a clock gate
-# is reported and left. Slew is the worst of the loaded corners. The new and
-# moved buffers and the split nets are added to the caller's two lists; their
-# parasitics are left for the caller to estimate.
+# takes them, so their latency grows by only a few ps. Where more than three
+# quarters of the leaf's loads are slow, such a buffer would carry nearly the
+# leaf's whole load and its slew would stay: on the second routed top of the
+# common trunk the new buffer took 49 of the 56 registers of clksat_1 (88%) and
+# sign-off still read 68.9 ps at TT on 23 of them, while the slice's splits of 6
+# of 9 and 6 of 11 registers passed its sign-off. Such a leaf is halved
+# instead: its loads are ordered along the longer side of their bounding box,
+# the new buffer takes the far half at its centroid and the leaf buffer moves to
+# the centroid of the near half. A leaf with one load has its buffer moved, and
+# a leaf driven by a clock gate is reported and left. Slew is the worst of the
+# loaded corners. The new and moved buffers and the split nets are added to the
+# caller's two lists; their parasitics are left for the caller to estimate.
 proc split_slow_clock_leaves {slew_limit edited_list nets_list} {
   upvar 1 $edited_list edited $nets_list changed_nets
   set slow_sinks {}
@@ -144,13 +176,28 @@ proc split_slow_clock_leaves {slew_limit edited_list nets_list} {
     }
     set input_net [[$leaf_buffer findITerm A] getNet]
     set loads [get_pins -of_objects $net -filter "direction==input"]
-    lassign [centroid $sinks 1] x y
-    if {[llength $loads] == [llength $sinks]} {
+    if {[llength $loads] < 2} {
+      lassign [centroid $loads 1] x y
       $leaf_buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       lappend edited $leaf_buffer
-      puts [format "eco: %s moved to %.1f %.1f for %d registers" [$leaf_buffer getName] $x $y [llength $sinks]]
+      puts [format "eco: %s moved to %.1f %.1f for its one load" [$leaf_buffer getName] $x $y]
       continue
     }
+    if {4 * [llength $sinks] > 3 * [llength $loads]} {
+      set sinks [halve_loads $loads $leaf_buffer]
+      set near {}
+      foreach pin $loads {
+        if {$pin ni $sinks} {
+          lappend near $pin
+        }
+      }
+      lassign [centroid $near 1] x y
+      $leaf_buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      lappend edited $leaf_buffer
+      puts [format "eco: %s moved to %.1f %.1f for %d of %d loads, the leaf halved" \
+        [$leaf_buffer getName] $x $y [llength $near] [llength $loads]]
+    }
+    lassign [centroid $sinks 1] x y
     set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master \
       -load_pins $sinks -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split]]
     set input [$inst findITerm A]
