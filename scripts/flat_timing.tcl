@@ -194,33 +194,39 @@ if {[spef_file FLAT_TOP_SPEF SS] ne ""} {
     }
   }
 }
+# The sessions run side by side, one thread each, and are read in order
+set jobs {}
 foreach mode $modes {
   foreach {role corner} $corners {
     set log $build/flat_${mode}_${role}.log
     puts "- $mode $role ($corner): sta session, log [file tail $log]"
     flush stdout
     set ::env(FLAT_JOB) [list $mode $role $corner]
-    set code [catch {exec sta -no_init -no_splash -exit [info script] >& $log} message]
-    set text [read [open $log]]
-    if {![regexp {FLAT_RESULT \S+ \S+ \S+ setup (\S+) hold (\S+) parasitics (\S+) clocks (\S+)} $text -> setup hold parasitics clocks]} {
-      item 0 "$mode $role" "no result (sta: [string range $message 0 200])"
-      continue
-    }
-    if {$parasitics eq "extracted"} {
-      if {![regexp {FLAT_ANNOTATION \S+ \S+ \S+ unannotated (\d+) partial (\d+)} $text -> unannotated partial]} {
-        item 0 "annotation $mode $role" "no count of annotated drivers"
-      } else {
-        item [expr {$unannotated == 0 && $partial == 0}] "annotation $mode $role" \
-          "$unannotated unannotated drivers with a load, $partial partially annotated"
-      }
-    }
-    set basis "parasitics $parasitics, clocks $clocks"
-    if {$parasitics eq "none"} {
-      set basis "NO PARASITICS, ideal clocks: placed trial data, not a sign-off figure"
-    }
-    item [expr {$setup >= 0}] "setup $mode $role" [format "worst slack %.1f ps (%s)" $setup $basis]
-    item [expr {$hold >= 0}] "hold $mode $role" [format "worst slack %.1f ps (%s)" $hold $basis]
+    lappend jobs [list $mode $role $log [open "|sta -no_init -no_splash -exit [info script] >& $log" w]]
   }
+}
+foreach job $jobs {
+  lassign $job mode role log channel
+  set code [catch {close $channel} message]
+  set text [read [open $log]]
+  if {![regexp {FLAT_RESULT \S+ \S+ \S+ setup (\S+) hold (\S+) parasitics (\S+) clocks (\S+)} $text -> setup hold parasitics clocks]} {
+    item 0 "$mode $role" "no result (sta: [string range $message 0 200])"
+    continue
+  }
+  if {$parasitics eq "extracted"} {
+    if {![regexp {FLAT_ANNOTATION \S+ \S+ \S+ unannotated (\d+) partial (\d+)} $text -> unannotated partial]} {
+      item 0 "annotation $mode $role" "no count of annotated drivers"
+    } else {
+      item [expr {$unannotated == 0 && $partial == 0}] "annotation $mode $role" \
+        "$unannotated unannotated drivers with a load, $partial partially annotated"
+    }
+  }
+  set basis "parasitics $parasitics, clocks $clocks"
+  if {$parasitics eq "none"} {
+    set basis "NO PARASITICS, ideal clocks: placed trial data, not a sign-off figure"
+  }
+  item [expr {$setup >= 0}] "setup $mode $role" [format "worst slack %.1f ps (%s)" $setup $basis]
+  item [expr {$hold >= 0}] "hold $mode $role" [format "worst slack %.1f ps (%s)" $hold $basis]
 }
 puts "flat_timing: $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
