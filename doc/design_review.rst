@@ -440,8 +440,10 @@ the slice's clock tree database), recorded in :doc:`../runs/almond_wcd_trunk_tre
        ``u_slice_4`` pin read 24 ps in the feed trial.
      - feed trial; on the 6a86d43 build sign-off's ``electrical`` passed and
        its clock-pin slew failed on one leaf of the outlying sinks (69.5 ps at
-       TT), which the ECO splits since commit dd27b4e (next build not yet
-       signed off)
+       TT). The ECO's split of commit dd27b4e gave one new buffer 49 of the
+       leaf's 56 registers and sign-off still read 68.9 ps at TT
+       (:doc:`../runs/almond_wcd_build_dd27b4e`); the split now halves such a
+       leaf (next build not yet signed off)
    * - The pessimism table covers FF only, and the slice's clock-tree-path
        arcs may not be derated.
      - minor

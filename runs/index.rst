@@ -273,3 +273,16 @@ in :doc:`releases`.
      - slice 0 (sign-off drc pass)
      - slice ECO: 97 cells (3 clock splits, 94 delay cells)
      - slice 4,430.9 um2 of cells (sign-off)
+   * - :doc:`almond_wcd_build_dd27b4e`
+     - dd27b4e (working build: top route, final stage and two-round ECO)
+     - top: ECO and sign-off, SIGNOFF FAIL (28 passed; clocks: clock-pin slew
+       68.9 ps at TT on one split leaf); IR 1.518%; own checks scan 36/36,
+       reset 5/5, BIST 20/20, design figures 7/7
+     - +46.0 (sign-off)
+     - 0
+     - +1.85 at FF, shift (sign-off)
+     - 0
+     - 0 (sign-off drc pass); route 70.4 min, ECO 90.6 min (two rounds) at 14
+       threads
+     - 990 hold cells, 2,041 clock cells (design figures)
+     - 5,741.1 um2 of cells (sign-off)

@@ -135,24 +135,29 @@ The ECO then ran to the end with the scripts of commit 6a86d43
 (:doc:`almond_wcd_trunk_signoff`), and the top's sign-off read SIGNOFF FAIL
 on IR drop (1.85% against 1.8%) and clock-pin slew (69.5 ps against 60 ps at
 TT on one leaf), with every figure of the release's own table met. Commit
-dd27b4e carries the fixes of both. No top of release 1.1 is signed off, and
-no clean release run has been made.
+dd27b4e carries the fixes of both. Its build (:doc:`almond_wcd_build_dd27b4e`)
+cleared the IR miss (1.518%) and read SIGNOFF FAIL on clock-pin slew alone
+(68.9 ps at TT), since the ECO's split had given one new buffer 49 of the
+leaf's 56 registers; the split now halves such a leaf. That ECO needed two
+rounds of 38 to 41 minutes each, which would bring one release run to about
+6 h 10 min. No top of release 1.1 is signed off, and no clean release run
+has been made.
 
-======================================  ===============  ==================  ==================  ==================
-Target of release 1.1                   Release 1.0      Tree stage (cts8)   Routed (ad19f72),   After the ECO
-                                                                             before the ECO      (6a86d43),
-                                                                                                 sign-off FAIL
-======================================  ===============  ==================  ==================  ==================
-Top hold cells, at most 2,000           7,711            885                 982                 990
-Top clock cells, at most 2,414          2,414            2,099               2,066               2,040
-Top cell area, at most 5,950 um2        6,406.9          5,811.4             5,733.4             5,739.1
-``core_clk`` mean at SS, at most 700    845.2            625.5               607.7 (tree stage)  539.3
-Hold at FF / setup at SS, not less      +1.1 / +8.8      +8.5 / +5.4         -9.95 / +36.6       +3.0 / +42.6
+======================================  ===============  ==================  ==================  ==================  ==================
+Target of release 1.1                   Release 1.0      Tree stage (cts8)   Routed (ad19f72),   After the ECO       dd27b4e build,
+                                                                             before the ECO      (6a86d43),          after its ECO,
+                                                                                                 sign-off FAIL       sign-off FAIL
+======================================  ===============  ==================  ==================  ==================  ==================
+Top hold cells, at most 2,000           7,711            885                 982                 990                 990
+Top clock cells, at most 2,414          2,414            2,099               2,066               2,040               2,041
+Top cell area, at most 5,950 um2        6,406.9          5,811.4             5,733.4             5,739.1             5,741.1
+``core_clk`` mean at SS, at most 700    845.2            625.5               607.7 (tree stage)  539.3               536.1
+Hold at FF / setup at SS, not less      +1.1 / +8.8      +8.5 / +5.4         -9.95 / +36.6       +3.0 / +42.6        +1.85 / +46.0
 than release 1.0 (ps)
-Clock power at TT (mW), not more        5.92             \-                  \-                  5.385
-Top's own power (mW), less              16.73            \-                  \-                  16.10
-Slice power (mW)                        32.09            \-                  32.24 (sign-off)    32.24 (sign-off)
-======================================  ===============  ==================  ==================  ==================
+Clock power at TT (mW), not more        5.92             \-                  \-                  5.385               5.399
+Top's own power (mW), less              16.73            \-                  \-                  16.10               16.10
+Slice power (mW)                        32.09            \-                  32.24 (sign-off)    32.24 (sign-off)    32.242 (sign-off)
+======================================  ===============  ==================  ==================  ==================  ==================
 
 The release 1.0 column is signed off after the ECO. The ad19f72 column's
 slack is the ECO's reading of the routed database before its edits, and
@@ -163,3 +168,5 @@ design figures' cell classes. The 6a86d43 column is the top's sign-off and
 design figures after its ECO; its clock power is sign-off's instance table
 read by the clock report, and the top's own power is ``power_mw`` (274.02)
 less eight slices of 32.24 mW.
+The dd27b4e column is read the same way (``power_mw`` 274.03 less eight slices
+of 32.242 mW); its hold at FF is the shift mode's (+2.51 ps in func).

@@ -30,7 +30,7 @@ SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 #   top sign-off                     12, beside the top's three simulations
 #                                    (its DRC windows, one thread each, were
 #                                    its last 35 minutes alone at 11)
-#   flat timing, top design figures  1 each
+#   flat timing, top design figures  4 (its four sessions) and 1
 SIGNOFF_JOBS ?= 4
 SLICE_SIGNOFF_THREADS ?= 4
 TOP_SIGNOFF_THREADS ?= 12

@@ -11,16 +11,15 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 
 ![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco.png)
 
-**Status: release 1.0 (commit 4acdb43) is signed off at both levels, and its
-top again at commit f408138.** For release 1.1 the slice has SIGNOFF PASS on
-the working builds of commits ad19f72 and dd27b4e. The top of release 1.1
-went through its ECO (scripts of commit 6a86d43) and sign-off on the ad19f72
-build and reads SIGNOFF FAIL on two
-items, IR drop (1.85% against 1.8%) and clock-pin slew (69.5 ps against 60 ps
-at TT on one leaf), with every release 1.1 target of its own met
-(runs/almond_wcd_trunk_signoff.rst). Commit dd27b4e carries the fixes of both
-and has not been signed off yet: its rebuild had reached the top's detailed
-routing when the session ended. The table below gives release 1.0's figures.
+**Status.** Release 1.0 (commit 4acdb43) is signed off at both levels, and
+its top again at commit f408138 after the M9 strap trim. Release 1.1 (a
+common clock trunk and scan order by clock leaf at the top) is not signed
+off: its slice has SIGNOFF PASS on the working build of commit dd27b4e, and
+that build's top reads SIGNOFF FAIL on one item, clock-pin slew (68.9 ps
+against 60 ps at TT on one split clock leaf), with IR drop cleared and every
+target of the release's own table met (runs/almond_wcd_build_dd27b4e.rst).
+The fix is committed and not yet built. The table below gives release 1.0's
+signed-off figures; release 1.1's are in the next table.
 
 ## Targets and results
 
@@ -52,6 +51,22 @@ The top rebuilt at f408138 repeats the table
 only the worst IR drop (1.5591% to 1.5593%), the count of unjudged stock DRC
 markers (394,709), the bench's longest run and a run time changed.
 
+Release 1.1 targets, on the working build of commit dd27b4e (not signed off;
+sign-off and design figures of runs/almond_wcd_build_dd27b4e.rst):
+
+| Target of release 1.1 | Release 1.0 | dd27b4e build | State |
+|---|---|---|---|
+| Top hold (delay) cells, at most 2,000 | 7,711 | 990 | met, not signed off |
+| Top clock cells, not more than 2,414 | 2,414 | 2,041 | met, not signed off |
+| Clock power at TT, not more than 5.92 mW | 5.92 mW | 5.399 mW | met, not signed off |
+| Top `cell_area_um2`, at most 5,950 | 6,406.9 | 5,741.1 | met, not signed off |
+| Top's own power, less than 16.73 mW | 16.73 mW | 16.10 mW | met, not signed off |
+| `core_clk` mean latency at SS, at most 700 ps | 845.2 ps | 536.1 ps | met, not signed off |
+| Hold at FF, setup at SS, not less than +1.1 / +8.8 ps | +1.1 / +8.8 ps | +1.85 / +46.0 ps | met, not signed off |
+| IR drop at the top, 1.8% | 1.56% | 1.518% | met, not signed off |
+| Clock-pin slew at TT, 60 ps | met | 68.9 ps on 23 pins of one leaf | open |
+| One clean `make signoff`, then `make handoff`, under 6 hours | about 9 hours | not run; stage times put it at about 5 h 30 min with one top ECO round and 6 h 10 min with two | open |
+
 ## Sign-off
 
 | Level | Commit | Signed off by |
@@ -66,54 +81,43 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
 
 ## Open
 
-- Release 1.0's `make signoff` ran in two parts in one folder (1f05607, then
-  4acdb43). A single serial run took about 9 hours on 8 threads. Since commit
-  2ac0f7b `make signoff` runs independent steps side by side; no whole run
-  has been timed since.
-- At `--release`, release 1.0 has a fourth control-draw survivor, mutant 110
-  (`~cmd_valid` stuck at 1 in `u_host_if.idle`). The main bench catches it
-  since commit 340dd3f (control draw 90.0% to 95.0%).
-- Release 1.0's top GDS has its M9 straps 9 nm past the south and north die
-  edges (y from -0.009 to 379.089 um), cut back since commit 2ab858e.
-- Hold at FF is +1.1 ps at the top: met, with little margin.
-- Since commit 66a0f51 each ECO stage routes its edits once. The slice
-  ECO's route took 35 min at 8 threads and hold ended at +10.9 ps at FF, under
-  the stage's 12 ps selection (runs/almond_wcd_trunk_routed.rst). The top's
-  one-route ECO took 64 min at 14 threads, its route 28.5 min
-  (runs/almond_wcd_trunk_signoff.rst).
-- The skew step measures port registers from their own mean, while sign-off
-  and the design figures use the mean of all registers on the clock (about
-  15 ps earlier).
-- Release 1.1 is not signed off. On the working build of ad19f72 (top ECO of
-  6a86d43) the top meets every target of the release's own table: 990 hold
-  cells, 2,040 clock cells, 5,739.1 um2 of cells, clock cells 5.385 mW at TT,
-  the top's own power 16.10 mW, `core_clk` mean latency 539.3 ps at SS, hold
-  +3.0 ps at FF and setup +42.6 ps at SS, with scan shift 36 of 36, reset 5
-  of 5 and BIST 20 of 20. Its sign-off fails on IR drop (VDD 1.85% at a clump
-  of entry-bus repeaters at the top of region C) and on clock-pin slew (22
-  registers of the leaf `clksat_1` at 69.5 ps at TT). Commit dd27b4e adds M5
-  pairs at half pitch over region C and has both ECOs split clock leaves over
-  60 ps; both need a new build and sign-off.
+- Release 1.1 is not signed off. On the dd27b4e build the top fails
+  clock-pin slew alone: the ECO's split gave one new buffer 49 of the 56
+  registers of the leaf `clksat_1`. Since this commit the split halves a leaf
+  whose slow registers are more than three quarters of its loads; the next
+  build has to show it.
+- The top's ECO needed two rounds on the dd27b4e build (90.6 min): round 1's
+  long-wire repeaters, spaced on wires estimated from placement, came out of
+  the router over their slew margin. Each round routes over the whole top for
+  38 to 41 minutes at 14 threads, so one release run would take about
+  6 h 10 min. Global-route parasitics would not have warned of it: the
+  router made some repeater nets up to 1.7 times slower than the global
+  route's estimate (runs/almond_wcd_build_dd27b4e.rst). Larger margins or
+  stronger repeaters in round 1 have not been tried.
+- No clean-checkout `make signoff` has been made since release 1.0, whose
+  run was made in two parts (1f05607, then 4acdb43) and took about 9 hours.
+  The top's final stage and ECO no longer run ORFS's final report (12 minutes
+  each; `flow/almond_wcd/final_write.tcl` writes the same files), and flat
+  timing runs its four sessions side by side (22 to 6 minutes).
 - The tree stage's go lines read NO-GO for this tree (setup +26.1 ps, hold
-  +8.1 ps at FF); it was routed regardless, and routing cost it no setup and
-  18 ps of hold before the ECO (runs/almond_wcd_trunk_routed.rst).
-- The detailed router had twice the work it needed on both levels: the tree's
-  rules double the Pad layer's 2 um spacing, and the router takes the halo of
-  every worker from the largest rule. Since commit 6a86d43 the route stages
-  and ECOs set the rules above the routing layers to the layers' own spacing:
-  the slice's passes 0 to 3 took 4.6 h of CPU instead of 10.8 h with the same
-  markers, the top ECO's first pass 12 min instead of 46 min, and the top
-  route's first two passes 33 min instead of 99 min. No whole `make signoff`
-  has been timed with it; the stage times measured so far put one run at
-  5.5 to 6 hours, too close to the 6-hour bound, with the top's sign-off (73
-  min on a shared machine) and its ECO (64 min) the largest steps after
-  routing (runs/almond_wcd_trunk_signoff.rst).
+  +8.1 ps at FF); it was routed regardless, and the routed builds met setup
+  and hold after their ECOs.
+- Hold at FF is +1.85 ps on the dd27b4e build (+1.1 ps in release 1.0): met,
+  with little margin.
+- The skew step measures port registers from their own mean, while sign-off
+  and the design figures use the mean of all registers on the clock.
 - Mutants 1, 12 and 97 survive sign-off, whose bench cannot see inside the
   design. `make formal` proves that mutant 1 changes no output of `wcd_resync`,
   and `make formal-mutants` fails the rules that 12 and 97 break on each.
 - The closing lines of the two tree hooks and of the two ECO scripts still
   repeat each other, so a change to either reruns both levels.
-- The top's own logic is well over its estimate, most of it in the commit table.
+- The top's own logic is well over its 17,000-cell estimate, most of it in
+  the commit table.
+- Release 1.0's top GDS has its M9 straps 9 nm past the south and north die
+  edges, cut back since commit 2ab858e.
+
+The history of runs and releases is in `runs/index.rst` and
+`runs/releases.rst`.
 
 ## What you need
 
