@@ -285,8 +285,14 @@ final stage's new command), it wrote ``6_1_fill.odb``, ``6_final.odb``,
 of ORFS's step, and a SPEF equal but for its date line, in 65 s at one
 thread; the GDS differs only in its time stamps. A first version without the
 hook wrote the same DEF, netlist and SPEF, and a database that differed in
-16 bytes (the two layers' resistance). The slice keeps ORFS's step, whose
-drop analysis and report take about 1.5 of its 3.5 minutes.
+16 bytes (the two layers' resistance). That first version, run on a scratch
+variant without ``6_1_fill.odb``, stopped with ORD-0007 and failed its make.
+``make top-final`` with the new command then reran the stage on this build in
+95 s (with ``make ci`` sharing the machine), and ``6_1_fill.odb``,
+``6_final.odb``, ``.def``, ``.v``, ``.sdc`` and the SPEF less its date line
+had the same sha256 as before. The ECO of this build ran the first version,
+which wrote no SPEF. The slice keeps ORFS's step, whose drop analysis and
+report take about 1.5 of its 3.5 minutes.
 
 Next build
 ==========

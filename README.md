@@ -18,7 +18,7 @@ off: its slice has SIGNOFF PASS on the working build of commit dd27b4e, and
 that build's top reads SIGNOFF FAIL on one item, clock-pin slew (68.9 ps
 against 60 ps at TT on one split clock leaf), with IR drop cleared and every
 target of the release's own table met (runs/almond_wcd_build_dd27b4e.rst).
-The fix is committed and not yet built. The table below gives release 1.0's
+The fix (commit a79373a) is not yet built. The table below gives release 1.0's
 signed-off figures; release 1.1's are in the next table.
 
 ## Targets and results
@@ -83,9 +83,9 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
 
 - Release 1.1 is not signed off. On the dd27b4e build the top fails
   clock-pin slew alone: the ECO's split gave one new buffer 49 of the 56
-  registers of the leaf `clksat_1`. Since this commit the split halves a leaf
-  whose slow registers are more than three quarters of its loads; the next
-  build has to show it.
+  registers of the leaf `clksat_1`. Since commit a79373a the split halves a
+  leaf whose slow registers are more than three quarters of its loads; the
+  next build has to show it.
 - The top's ECO needed two rounds on the dd27b4e build (90.6 min): round 1's
   long-wire repeaters, spaced on wires estimated from placement, came out of
   the router over their slew margin. Each round routes over the whole top for
