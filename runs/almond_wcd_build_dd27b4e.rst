@@ -310,8 +310,8 @@ Not run
 =======
 
 * A passing sign-off of this build's top and its ``--record``.
-* Round 1 of the ECO on parasitics of the global route, which may remove
-  the second round.
+* An ECO that routes once: the 40% margin trial above was stopped, and
+  stronger repeaters were not tried.
 * The release run and ``make handoff``.
 
 Why round 1's repeaters missed
@@ -330,4 +330,15 @@ by a BUFx2, much slower than either estimate, and a check on global-route
 parasitics before the detailed route would have caught one net of the 16.
 Larger margins or stronger repeaters in round 1 are the candidates; a
 repair after the route that keeps the routing could only swap flavours within
-a footprint, and these repeaters are already SLVT. None was tried.
+a footprint, and these repeaters are already SLVT.
+
+One trial of a larger margin was started and not finished: ``eco.tcl`` with
+``-slew_margin 40`` in round 1 (a scratch copy, one round, 14 threads, on
+this build's routed top, with ``make ci`` sharing the machine for its first
+10 minutes). Its repair added or resized 739 cells instead of 80, so 749
+cells were placed and 3,764 nets rerouted; the router's 0th pass left 16,076
+markers (5,329 at 20%) and its 1st 893 in 16 minutes, then stopped on
+DRT-1231 (a pin without access point) and began again with 46 more nets. It
+was stopped there, after an hour, so whether it ends with no pin over its
+slew limit is unknown. A margin that large buffers far more of the top than
+its own repeater nets.
