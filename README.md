@@ -92,8 +92,9 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
   38 to 41 minutes at 14 threads, so one release run would take about
   6 h 10 min. Global-route parasitics would not have warned of it: the
   router made some repeater nets up to 1.7 times slower than the global
-  route's estimate (runs/almond_wcd_build_dd27b4e.rst). Larger margins or
-  stronger repeaters in round 1 have not been tried.
+  route's estimate (runs/almond_wcd_build_dd27b4e.rst). A trial with a 40%
+  margin in round 1 repaired 739 cells instead of 80 and was stopped
+  unfinished in its route; stronger repeaters have not been tried.
 - No clean-checkout `make signoff` has been made since release 1.0, whose
   run was made in two parts (1f05607, then 4acdb43) and took about 9 hours.
   The top's final stage and ECO no longer run ORFS's final report (12 minutes
