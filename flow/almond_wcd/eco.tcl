@@ -159,12 +159,12 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 for {set pass 1} {$pass <= $rounds} {incr pass} {
   if {$pass > 1} {
-    set misses [expr {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0
-                      || [sta::max_slew_violation_count] > 0}]
-    if {!$misses} break
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set slew_misses [sta::max_slew_violation_count]
+    if {$setup >= 0.0 && $hold >= 0.0 && $slew_misses == 0} break
     puts [format "eco: round %d left a miss (worst setup %.2f ps, worst hold %.2f ps, %d pins over their slew limit), round %d follows" \
-      [expr {$pass - 1}] [sta::worst_slack -max] [sta::worst_slack -min] \
-      [sta::max_slew_violation_count] $pass]
+      [expr {$pass - 1}] $setup $hold $slew_misses $pass]
     report_check_types -max_slew -violators
     global_route -start_incremental
   }

@@ -114,8 +114,8 @@ proc centroid {pins {snap 0}} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# Return the half of a leaf's load pins farther from its buffer along the longer
-# side of their bounding box
+# Split a leaf's load pins in two halves along the longer side of their bounding
+# box, and return the half farther from its buffer, then the nearer half
 proc halve_loads {loads leaf_buffer} {
   set points {}
   foreach pin $loads {
@@ -135,8 +135,10 @@ proc halve_loads {loads leaf_buffer} {
   set b [expr {$axis == 1 ? $bx : $by}]
   set mean_lower [expr {[tcl::mathop::+ {*}[lmap p $lower {lindex $p $axis}]] / double([llength $lower])}]
   set mean_upper [expr {[tcl::mathop::+ {*}[lmap p $upper {lindex $p $axis}]] / double([llength $upper])}]
-  set far [expr {abs($mean_upper - $b) >= abs($mean_lower - $b) ? $upper : $lower}]
-  return [lmap p $far {lindex $p 0}]
+  if {abs($mean_upper - $b) >= abs($mean_lower - $b)} {
+    return [list [lmap p $upper {lindex $p 0}] [lmap p $lower {lindex $p 0}]]
+  }
+  return [list [lmap p $lower {lindex $p 0}] [lmap p $upper {lindex $p 0}]]
 }
 
 # Split the clock leaves whose register pins pass a slew limit
@@ -184,13 +186,7 @@ proc split_slow_clock_leaves {slew_limit edited_list nets_list} {
       continue
     }
     if {4 * [llength $sinks] > 3 * [llength $loads]} {
-      set sinks [halve_loads $loads $leaf_buffer]
-      set near {}
-      foreach pin $loads {
-        if {$pin ni $sinks} {
-          lappend near $pin
-        }
-      }
+      lassign [halve_loads $loads $leaf_buffer] sinks near
       lassign [centroid $near 1] x y
       $leaf_buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       lappend edited $leaf_buffer
