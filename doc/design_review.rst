@@ -67,7 +67,7 @@ First review
        minimum reset lengths count the gate's latch.
      - four-state reset simulation, core_reset (full queues and windows),
        reset_min (random start state)
-   * - 128 commit entries limit the link round trip. An entry lives about 16
+   * - 128 commit entries limit the link round trip. An entry lives 18
        cycles plus the external round trip, so the full rate needs a round
        trip of at most about 110 cycles.
      - serious
@@ -257,9 +257,13 @@ Found in the models and the first implementation
        with ``WINDOW_DEPTH`` 14, because the cells need 0.18 um2 each, not
        0.15.
      - serious
-     - The slice is 112 x 169.02 um, which places at 53%, and the top
-       outline is derived from the slice's size.
-     - trial placement of wcd_slice, floorplan check
+     - The slice is 112 x 175.5 um, and the top outline is derived from the
+       slice's size. At 169.02 um it placed at 53% but routed at 55.1%, after
+       the clock tree and hold buffers. At 175.5 um the signed-off slice reads
+       53.4%.
+     - trial placement of wcd_slice, floorplan check, run records "wcd_slice
+       routed at 112 x 169.02 um" and "wcd_slice sign-off run after the
+       ECO"
    * - ``peer_tx_ready`` arrived at the west edge with its 590 ps spent and
        then stalled 144 flit flops 290 um away in region C (-46 ps).
      - serious

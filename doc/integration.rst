@@ -405,10 +405,14 @@ under Register map. To run it:
 
 #. Write 1 to ``CONTROL[0]``. Host commands stop at once.
 #. Wait until ``STATUS[2]`` reads 1. The side enters maintenance once the
-   partner has acknowledged every outstanding record.
-#. Write the slice mask to ``BIST_START`` (0xFF for all eight). A 1 in
-   ``ERROR[0]`` means that the start was refused and nothing runs. Write 1 to
-   clear it.
+   partner has acknowledged every outstanding record. Responses may still wait
+   at a stalled response port, and commands taken before the request may still
+   sit in the input stages. Those commands are dispatched once the side is
+   back in service.
+#. Write the slice mask to ``BIST_START`` (0xFF for all eight). Read
+   ``ERROR[0]`` at least 1 us after the write's ``reg_ack``, because a refused
+   start can take that long to set it. A 1 means that the start was refused
+   and nothing runs. Write 1 to clear it.
 #. Wait until ``BIST_DONE[7:0]`` shows every selected slice, about 2,820
    ``core_clk`` cycles (3.3 us) after the start, plus up to 1 us for the
    status copy.
@@ -442,13 +446,13 @@ The partner runs the same protocol, normally with a second copy of this block.
 It must:
 
 * answer link starts with the two-step handshake described in the
-  specification under Link start, and resend its link start every
-  ``RESEND_INTERVAL`` until the link is up
+  specification under Link start, and repeat its link start until the link is
+  up, as this block does every ``RESEND_INTERVAL`` + 2 cycles
 * accept records only in sequence order and acknowledge them in the ack field
   of its flits
 * send a resend request for the first missing record and repeat it while the
   gap stays open
 * keep the external round trip of the link, both directions together, within
   about 110 ``core_clk`` cycles (130 ns) to sustain one update per cycle.
-  Beyond that the rate falls to ``128 / (16 + R)`` updates per cycle for a
+  Beyond that the rate falls to ``128 / (18 + R)`` updates per cycle for a
   round trip of ``R`` cycles.

@@ -69,7 +69,10 @@ Each accepted command gets exactly one response, in acceptance order, except
 those outstanding at a core reset of this side, which get none. The sequence
 field of consecutive responses increases modulo 4096 and skips the numbers that
 internal records take. ``host_rsp_ready`` may stay low as long as the host
-wants. The commit table then fills and ``host_cmd_ready`` falls.
+wants. The commit table then fills and ``host_cmd_ready`` falls. A commit entry
+is freed when its response enters the response port's register, so with
+``host_rsp_ready`` low the block takes 133 commands that have no response yet:
+128 in the commit table, 2 responses at the port and 3 in the input stages.
 
 Peer transmit port
 ------------------
@@ -124,14 +127,19 @@ Address    Name                 Access  Reset        Fields
 0x05       ``ERROR``            RW1C    0            [0] BIST start refused
 0x08-0x0F  ``BIST_RESULT0-7``   RO      0            [4:0] fail per macro of
                                                      slice 0 to 7
-0x10       ``RESEND_INTERVAL``  RW      256          [15:0] cycles between
-                                                     repeated link starts and
-                                                     resend requests
+0x10       ``RESEND_INTERVAL``  RW      256          [15:0] interval ``N``.
+                                                     Link starts repeat every
+                                                     ``N`` + 2 cycles and
+                                                     resend requests every
+                                                     ``N`` + 1 while
+                                                     ``peer_tx_ready`` is high
 0x11       ``ACK_TIMEOUT``      RW      2048         [15:0] cycles before an
                                                      unacknowledged head is
                                                      replayed
 0x20       ``CRC_ERRORS``       RO      0            [15:0] flits dropped for CRC
-0x21       ``RESENDS_SENT``     RO      0            [15:0] resend requests sent
+0x21       ``RESENDS_SENT``     RO      0            [15:0] resend requests,
+                                                     counted when made, before
+                                                     they leave ``peer_tx``
 0x22       ``REPLAYS``          RO      0            [15:0] replays started
 0x23       ``TIMEOUTS``         RO      0            [15:0] replays started by
                                                      timeout
@@ -142,15 +150,21 @@ Address    Name                 Access  Reset        Fields
 mirror bank 1 and 4 log. A slice's fail bit in ``BIST_DONE`` is the OR of its
 five result bits.
 
+``REPLAYS`` counts each restart of a replay by a resend request as a replay
+started. Resend requests that arrive before the replay begins count once. A
+timeout that coincides with the head's ack may count in ``REPLAYS`` and
+``TIMEOUTS`` without sending a record.
+
 The counters live in the core domain, saturate at 0xFFFF and are cleared by a
 core reset. The counters and ``STATUS`` bits [5:1] are copied to ``mgmt_clk``
 continuously, so a read can return a value that is up to 1 us old. A change in
-the core is seen by any read that starts 1 us later. Writes to ``CONTROL``,
+the core is seen by any read that starts 1 us later. ``STATUS`` [0] reads 0 for
+up to 1 us after a management reset ends. Writes to ``CONTROL``,
 ``RESEND_INTERVAL`` and ``ACK_TIMEOUT`` take effect in the core within 1 us of
 their ``reg_ack``.
 
 ``RESEND_INTERVAL`` and ``ACK_TIMEOUT`` must exceed the link round trip,
-16 + ``R`` cycles (see Link round trip below). Values below 16 are outside the
+18 + ``R`` cycles (see Link round trip below). Values below 16 are outside the
 verified range.
 
 Slice ports
@@ -309,12 +323,14 @@ Own resend request against a new record    The resend request is sent first.
 Resend request received during a replay    The replay restarts from the oldest
                                            unacknowledged record after the
                                            record in progress.
-Ack timeout during a replay                No second replay from the same
-                                           head, because the wait restarts when
-                                           the head is sent again.
-Link start with seen 0 while UP            Partner restart. Every outstanding
-                                           command is answered peer reset, in
-                                           order.
+Ack timeout during a replay                No timeout. The wait is held while
+                                           a replay runs and starts when it
+                                           ends.
+Link start with seen 0 while UP            Partner restart. Every command
+                                           whose record the partner has not
+                                           acknowledged is answered peer
+                                           reset, and the others keep their
+                                           status. Responses stay in order.
 Link start with seen 1 while UP            Ignored.
 Restore records against host commands      They never meet, because host
                                            commands wait for the partner's end
@@ -334,8 +350,9 @@ Register access during management reset    Not acknowledged. A request still
                                            ``mgmt_rst_n`` rises.
 Register access in the first cycle after   Served normally, one or two cycles
 a reset ends                               later.
-``BIST_START`` during core reset, outside  Refused. ``ERROR`` [0] is set and no
-maintenance or during a running BIST       slice starts.
+``BIST_START`` during core reset, outside  Refused. ``ERROR`` [0] reads 1
+maintenance or during a running BIST       within 1 us of the refused write's
+                                           ``reg_ack``, and no slice starts.
 Maintenance request cleared during BIST    The side leaves maintenance when the
                                            BIST has finished.
 Command in the first cycle after           Accepted in that cycle.
@@ -349,7 +366,7 @@ With ``COMMIT_DEPTH`` = 128 the block sustains one update per cycle as long as
 the external round trip ``R`` of the link is at most about 110 ``core_clk``
 cycles (130 ns). ``R`` counts the cycles a flit spends outside both
 controllers, from this side's ``peer_tx`` port to the partner's ``peer_rx``
-port and back. Beyond that the rate is ``128 / (16 + R)`` updates per cycle.
+port and back. Beyond that the rate is ``128 / (18 + R)`` updates per cycle.
 The specification derives this under Throughput and commit depth.
 
 The partner controller must answer link starts as described under Link start

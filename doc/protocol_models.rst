@@ -22,20 +22,24 @@ reports an error, or is still running at the limit, fails ``make``, and its
 log in ``build/model/`` holds the error and the trace that leads to it. The
 models are not run in CI.
 
-The link model is run three times from the same file. ``wcd_link`` takes one
+The link model is run four times from the same file. ``wcd_link`` takes one
 core reset, ``wcd_link_maintenance`` takes one maintenance with or without BIST
 in its place, and ``wcd_link_two_updates`` takes either, with two host updates
-a side, no flit loss and no liveness property. The model with all of that in
-one run does not finish within the limit.
+a side, no flit loss and no liveness property. ``wcd_link_second_failure``
+takes two restarts of the same side, each a core reset or a maintenance with or
+without BIST, so that the second can hit the restore or resync of the first. It
+has one host update a side, no flit loss and no liveness property. The model
+with all of that in one run does not finish within the limit.
 
-==========================  =============  ===============  ======  ==============
-Run                         States         Rules fired      Time    Verdict
-==========================  =============  ===============  ======  ==============
-``wcd_link``                4,174,608      17,394,044       118 s   No error found
-``wcd_link_maintenance``    3,180,050      13,245,474       92 s    No error found
-``wcd_link_two_updates``    12,846,098     54,198,371       113 s   No error found
-``wcd_window``              1,663,740      22,572,610       226 s   No error found
-==========================  =============  ===============  ======  ==============
+============================  =============  ===============  ======  ==============
+Run                           States         Rules fired      Time    Verdict
+============================  =============  ===============  ======  ==============
+``wcd_link``                  4,174,608      17,394,044       118 s   No error found
+``wcd_link_maintenance``      3,180,050      13,245,474       92 s    No error found
+``wcd_link_two_updates``      12,846,098     54,198,371       113 s   No error found
+``wcd_link_second_failure``   7,972,564      33,819,147       146 s   No error found
+``wcd_window``                1,663,740      22,572,610       226 s   No error found
+============================  =============  ===============  ======  ==============
 
 The times are from one run on 2 threads on a shared machine, and they grow
 with its load. The window model is closest to the limit, so a change that
@@ -70,7 +74,9 @@ lost flits             1 (0 in the second   any flit with a bad CRC
                        run)
 restarts               1 core reset, or 1   any number
                        maintenance with or
-                       without BIST
+                       without BIST (2 of
+                       one side in the
+                       fourth run)
 =====================  ===================  =====================================
 
 A commit entry records the host update, or the restore record, restore end
@@ -93,8 +99,9 @@ at quiescence, each mirror equals the partner's local    invariant
 directory
 after a core reset, or maintenance, the side's local     assertion when host
 directory equals its acknowledged directory, plus at     commands resume
-most the updates that were outstanding at the reset,
-in sequence order
+most the updates that were outstanding at the reset
+(at either reset in the fourth run), in sequence
+order
 host commands resume only after the partner's restore    invariant
 end marker, with the lost mark cleared
 an ack never covers a record that was not sent           assertion
@@ -128,8 +135,13 @@ What the link model leaves out
   are acknowledged while it runs. The design may send them again, which the
   receiver drops as duplicates.
 * CRC errors are lost flits. The slice hash, the eight slices, malformed
-  commands, modify, the full status, two restarts, and a restart of both sides
-  at once are not modelled. A core reset is taken only while the side is up.
+  commands, modify, the full status, restarts of both sides, and a restart of
+  both sides at once are not modelled. A core reset is taken only while the
+  side is up.
+* A second restart hits only the side that restarted first. A core reset of
+  the other side while this side's stale mirror is being emptied and refilled
+  loses the ways already emptied, as the specification states under Partner
+  restart, restore and resync.
 * ``peer_rx_ready`` is modelled only as the channel capacity, and a side in
   core reset leaves it at once, because the partner may wait as long as it
   likes meanwhile.
@@ -180,7 +192,8 @@ restarted side's mirror while that side was still walking the mirror for its
 own restore. The restarted side sent the survivor's entries back as restore
 records, which the survivor applied to its own local directory. The fix is
 that a side starts its resync only after it has accepted the partner's restore
-end marker, and that the restore walk empties each mirror way as it sends it.
+end marker, and that the restarted side's restore walk empties each mirror way
+as it sends it.
 
 Mirror kept through maintenance
 -------------------------------
@@ -191,9 +204,25 @@ invalidate is dropped. B leaves maintenance without BIST and keeps its
 directories. Its restore walk sends the stale key 0 back to A, and if A
 applied it, A would hold a key that its host had removed. Two rules are needed
 together: a side whose directory survived drops restore records, and the
-restore walk removes every mirror way that it sends. Without the second rule,
-B's mirror keeps key 0 after the resync, and at quiescence it differs from A's
-empty local directory (found within 7,643,097 states in the two-update run).
+restore walk of a side that restarted removes every mirror way that it sends.
+Without the second rule, B's mirror keeps key 0 after the resync, and at
+quiescence it differs from A's empty local directory (found within 7,643,097
+states in the two-update run).
+
+Second restart inside the restore
+---------------------------------
+
+Case ``murphi_second_restart_restore.txt``. When every restore walk emptied
+each mirror way that it sent, the survivor gave up its copy before the
+restarted side's resync had rebuilt it. A inserts key 0, which B mirrors and
+acknowledges. A's core is reset, and B's restore sends key 0 and removes it
+from B's mirror. A's core is reset again before its resync has sent key 0
+back, so B's next restore holds only its end marker, and A's directory is
+never restored (found within 1,411,843 states in a copy of the fourth run in
+which every restore walk empties its mirror). The fix is that only a side
+that restarted, whose mirror may be stale, empties it. A side whose partner
+restarted keeps its mirror, and the partner's resync rewrites each way with
+the same entry.
 
 Second review's cases
 ---------------------

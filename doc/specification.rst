@@ -26,22 +26,23 @@ margins and floorplan.
 Top units
 ---------
 
-=====================  ==========================================================
-Unit                   Function
-=====================  ==========================================================
-``wcd_host_if``        Command skid buffer, command check, response register
-``wcd_dispatch``       Sequence numbers, hash, commit allocation, slice credits
-                       and outstanding counts, local update broadcast
-``wcd_commit_table``   ``COMMIT_DEPTH`` entries indexed by sequence number.
-                       Releases responses in order, detects missing acks
-``wcd_replay``         Reads unacknowledged records back from the slice logs
-``wcd_resync``         Restore and resync walks after the link comes up
-``wcd_peer_tx``        Transmit arbitration, flit assembly, CRC generator
-``wcd_peer_rx``        CRC check, in-order acceptance, resend requests, acks,
-                       mirror dispatch
-``wcd_regs``           Register port on ``mgmt_clk``
-``wcd_cdc_*``          Crossings between ``mgmt_clk`` and ``core_clk``
-=====================  ==========================================================
+=======================  ==========================================================
+Unit                     Function
+=======================  ==========================================================
+``wcd_host_if``          Command skid buffer, command check, response register
+``wcd_dispatch``         Sequence numbers, hash, commit allocation, slice credits
+                         and outstanding counts, local update broadcast
+``wcd_commit_table``     ``COMMIT_DEPTH`` entries indexed by sequence number.
+                         Releases responses in order, detects missing acks
+``wcd_replay``           Reads unacknowledged records back from the slice logs
+``wcd_request_arbiter``  Log reads of the replay and walk requests to the slices
+``wcd_resync``           Restore and resync walks after the link comes up
+``wcd_peer_tx``          Transmit arbitration, flit assembly, CRC generator
+``wcd_peer_rx``          CRC check, in-order acceptance, resend requests, acks,
+                         mirror dispatch
+``wcd_regs``             Register port on ``mgmt_clk``
+``wcd_cdc_*``            Crossings between ``mgmt_clk`` and ``core_clk``
+=======================  ==========================================================
 
 Slice units
 -----------
@@ -286,18 +287,21 @@ Gaps, resend requests and replay
 --------------------------------
 
 A gap stays open until the expected record arrives. While it is open the
-receiver repeats its resend request every ``RESEND_INTERVAL`` cycles, so a lost
-resend request costs at most one interval.
+receiver repeats its resend request every ``RESEND_INTERVAL`` + 1 cycles while
+``peer_tx_ready`` is high, so a lost resend request costs at most one interval.
 
 A sender starts a replay when it receives a resend request, or when the head of
 its commit table (the oldest record sent and not yet acknowledged) has waited
-``ACK_TIMEOUT`` cycles. That wait restarts whenever the head changes or the head
-record is sent again. A replay re-sends every record from the oldest
-unacknowledged one through the newest one sent, reading each entry back from its
-slice's log. The top tracks each slice's log pointer, so it knows every
-record's slot and no log index crosses the slice boundary. A replayed record
-keeps its sequence and op and gets a fresh CRC. The receiver drops what it
-already has.
+``ACK_TIMEOUT`` cycles. That wait restarts whenever the head changes or the
+head record is sent again. The wait is held while a replay runs and starts when
+it ends. A replay re-sends every record from the oldest unacknowledged one
+through the newest one sent, reading each entry back from its slice's log. The
+top tracks each slice's log pointer, so it knows every record's slot and no log
+index crosses the slice boundary. A replayed record keeps its sequence and op
+and gets a fresh CRC. The receiver drops what it already has. On an idle link
+the first replayed record reaches ``peer_tx`` about 15 cycles after the resend
+request or the timeout, and the replay then sends about one record every 14
+cycles.
 
 These rules hold during a replay:
 
@@ -311,6 +315,16 @@ These rules hold during a replay:
   included in it.
 * A resend request received during a replay restarts the replay from the
   oldest unacknowledged record, after the record in progress has been sent.
+* A replay may start during a restore or resync walk. The walk then keeps the
+  way that it holds, and the replay's log reads go ahead of the walk's
+  requests. A slice is held only while the beats of a request are in flight,
+  and the replay has its own response register, so a walk response that waits
+  to be taken never blocks a replay read.
+
+The replay starts at the oldest unacknowledged record even when acknowledged
+entries ahead of it still wait for the response port. A walk over the commit
+table, one entry a cycle behind the acks, counts each slice's acknowledged
+entries, so the replay knows every slice's log slot at once.
 
 Link start
 ----------
@@ -323,13 +337,13 @@ sender has received the partner's link start.
 State    Sends                                On a CRC-good flit received
 =======  ===================================  =================================
 DOWN     link start, seen 0, at once and      link start: the expected sequence
-         every ``RESEND_INTERVAL``            is taken from it. Seen 1 goes to
-                                              UP and sends one link start with
+         every ``RESEND_INTERVAL`` + 2        is taken from it. Seen 1 goes to
+         cycles                               UP and sends one link start with
                                               seen 1, seen 0 goes to SEEN.
                                               Other kinds are dropped.
 SEEN     link start, seen 1, at once and      link start seen 0: the expected
-         every ``RESEND_INTERVAL``            sequence is taken again. Link
-                                              start seen 1, or a flit of any
+         every ``RESEND_INTERVAL`` + 2        sequence is taken again. Link
+         cycles                               start seen 1, or a flit of any
                                               other kind: goes to UP, and that
                                               flit is then handled as in UP.
 UP       records, resend requests, acks       as described above. Link start
@@ -342,13 +356,13 @@ and when it leaves maintenance. For the first ``RESEND_INTERVAL`` cycles in
 DOWN, a received link start with seen 1 is dropped. It can only be an answer
 sent before the restart, still in flight on the link, and taking it would let
 the side come up without the partner ever learning of the restart. The
-partner's answer to the new link start arrives after that interval, because
-the partner repeats it every ``RESEND_INTERVAL``. ``RESEND_INTERVAL`` must
-therefore exceed the link's round trip. Because any CRC-good flit moves a side from
-SEEN to UP, the loss of one flit never leaves the link down. If the last link
-start with seen 1 is lost, the side still in SEEN keeps sending link starts and
-goes up on the partner's next idle, record or resend request. The partner
-always sends at least its restore end marker, and replays it after
+partner's answer to the new link start arrives after that interval, because the
+partner repeats it every ``RESEND_INTERVAL`` + 2 cycles. ``RESEND_INTERVAL``
+must therefore exceed the link's round trip. Because any CRC-good flit moves a
+side from SEEN to UP, the loss of one flit never leaves the link down. If the
+last link start with seen 1 is lost, the side still in SEEN keeps sending link
+starts and goes up on the partner's next idle, record or resend request. The
+partner always sends at least its restore end marker, and replays it after
 ``ACK_TIMEOUT`` if it is not acknowledged.
 
 ``host_cmd_ready`` stays low until the link is up and the restore described
@@ -360,9 +374,10 @@ Partner restart, restore and resync
 A side that is UP and receives a link start with the seen bit clear knows that
 its partner restarted. It then does the following:
 
-#. marks every outstanding commit entry as acknowledged with status peer
-   reset, so that the host commands among them are answered in sequence order
-   once their completions are in, and the internal records are dropped
+#. marks every commit entry whose record the partner has not acknowledged as
+   acknowledged with status peer reset, so that the host commands among them
+   are answered in sequence order once their completions are in, and the
+   internal records are dropped
 #. drops any pending replay
 #. goes to SEEN and answers the handshake
 
@@ -373,52 +388,74 @@ steps, in this order and ahead of any host command:
 
 #. Restore. It sends ``REQ_REWIND`` to every slice, walks every slice's mirror
    directory and sends each valid way as a restore record (op 0 with that
-   entry). Each way that is sent is also removed from its own mirror by an
-   invalidate on the mirror update path. The walk ends with one restore end
-   marker. Both kinds take sequence numbers and commit entries and are logged
-   in the slice that the entry's hash selects, so they can be replayed.
+   entry). The walk ends with one restore end marker. Both kinds take sequence
+   numbers and commit entries and are logged in the slice that the entry's hash
+   selects, so they can be replayed.
 #. Resync. Once its own restore is dispatched and the partner's restore end
-   marker has been accepted, it walks every slice's local directory and sends
-   each valid way as an insert record through the normal path. The slice
-   rewrites the way (status updated) and logs it. A full directory gives 8,192
-   resync records (8 slices x 512 buckets x 2 ways).
+   marker has been accepted, it sends ``REQ_REWIND`` to every slice, walks every
+   slice's local directory and sends each valid way as an insert record through
+   the normal path. The slice rewrites the way (status updated) and logs it. A
+   full directory gives 8,192 resync records (8 slices x 512 buckets x 2 ways).
 #. Host commands are accepted once its own resync has been dispatched.
 
 A restore record received is applied to the local directory as an insert
 (``loc_restore`` = 1), with no log write, no completion and no response, but
 only by a side whose directory is marked lost. A side whose directory survived
 acknowledges restore records and drops them, because its own directory is
-newer than any copy the partner holds. Because the partner's resync starts only
-after this side's restore end marker, every mirror is empty by the time the
-resync records that refill it arrive.
+newer than any copy the partner holds.
+
+A side that restarted (its core left reset, or it left maintenance) may hold a
+stale mirror, because the partner's records were dropped while it was away.
+Its first restore walk after the restart therefore also removes each way that
+it sends from its own mirror, by an invalidate on the mirror update path, and
+the partner's resync refills the mirror. A side whose partner restarted keeps
+its mirror through the restore, and the partner's resync rewrites each way with
+the same entry. The copy of a directory that a restart may have lost is thus
+kept until the resync that replaces it, and a second restart of the same side
+inside the restore or resync is restored from it again.
 
 The outcome is the same for every way the link can come up:
 
 * After a core reset or BIST of one side, the partner's restore refills its
   local directory, and each side's resync refills the other's mirror.
 * After one side leaves maintenance without BIST, neither directory was lost.
-  Both mirrors are emptied by the restore walks and refilled by the resyncs,
-  so updates that the partner made while this side was away are mirrored
-  correctly.
+  That side's mirror is emptied by its restore walk and refilled by the
+  partner's resync, so updates that the partner made while this side was away
+  are mirrored correctly.
 * After a bring-up of both sides both mirrors are empty, so each side sends
   only its end marker and nothing else.
 
-A peer reset status therefore means that the update was applied to the local
-directory and is mirrored again by the resync that follows, but that the
-partner never acknowledged it before restarting. A peer reset response is
-released only after the record's completion has returned from its slice, so a
-late completion can never land on a reused commit entry.
+A side that left maintenance without BIST empties its stale mirror before the
+partner's resync has refilled it. If the partner's core is reset in that
+window, the partner's restore lacks the ways already removed. Removing only
+the stale ways after the resync would need a mark on each mirror way, which
+the slice's banks do not have.
+
+While a walk waits for a slice to answer its rewind, the partner's updates to
+that slice are held at ``peer_rx``, because a slice answers a rewind only when
+both its update queues are empty and both windows are idle.
+
+At a partner restart, every command whose record the partner has not
+acknowledged is answered peer reset, and the others keep their status. A peer
+reset status means that the command was carried out on the local directory and
+its outcome is not reported. The resync that follows mirrors the local
+directory again. A peer reset response is released only after the record's
+completion has returned from its slice, so a late completion can never land on
+a reused commit entry.
 
 Maintenance and BIST
 ====================
 
 Writing 1 to the maintenance request in ``CONTROL`` stops host commands at
 once. When the commit table is empty the side enters maintenance. Its link goes
-DOWN without sending anything, and every flit received is taken and dropped. If
-the partner never acknowledges the outstanding records, the side never enters
-maintenance, and only a core reset ends the wait. A core that leaves reset with
-the maintenance request already set enters maintenance at once, which is the
-way to run BIST at bring-up.
+DOWN without sending anything, and every flit received is taken and dropped.
+Responses whose entries have been released may still wait at a stalled response
+port, and commands may still wait in the input stages. Those commands are
+dispatched once the side is back in service. If the partner never acknowledges
+the outstanding records, the side never enters maintenance, and only a core
+reset ends the wait. A core that leaves reset with the maintenance request
+already set enters maintenance at once, which is the way to run BIST at
+bring-up.
 
 Memory BIST is started per slice by writing a slice mask to ``BIST_START``. It
 starts only in maintenance with the core out of reset and no BIST running. A
@@ -644,9 +681,10 @@ Core reset alone
 Management reset alone
 ----------------------
 
-* The registers return to their reset values, so the maintenance request falls
-  to 0, and the snapshots of core status and counters are cleared until the
-  next copy arrives.
+* The registers return to their reset values, and so do their copies in the
+  core. The maintenance request falls to 0, ``RESEND_INTERVAL`` returns to 256
+  and ``ACK_TIMEOUT`` to 2048. The snapshots of core status and counters are
+  cleared until the next copy arrives.
 * Core traffic goes on. A running BIST finishes, and its results can be read
   once the management domain is out of reset.
 * A side in maintenance leaves it when the cleared request reaches the core,
@@ -727,27 +765,29 @@ on the same bank, one update every two cycles. A window hit takes one cycle. At
 one update per cycle over eight slices each side of a slice sees one update in
 eight cycles, well below that limit.
 
-A commit entry is held from dispatch until its response leaves. Inside the two
-controllers that takes about 16 cycles.
+A commit entry is held from the dispatch cycle until its response enters the
+register of the response port. Inside the two controllers that takes 18
+cycles.
 
 ==========================================================  =======
 Step                                                        Cycles
 ==========================================================  =======
+dispatch and commit write                                   1
 arbitration, CRC, pipeline stage and output register here   4
-input register, CRC check, acceptance at the partner        3
+input register, CRC and CRC check at the partner            3
+acceptance, which sets the partner's ack value              1
 the partner's next flit carries the ack out                 4
-input register, CRC check, ack match here                   3
-response release and output register                        2
-**total inside the controllers**                            **16**
+input register, CRC and CRC check here                      3
+ack match, and release into the response port register      2
+**total inside the controllers**                            **18**
 ==========================================================  =======
 
 The rest is the external round trip ``R``, the cycles a flit spends between
 this side's ``peer_tx`` port and the partner's ``peer_rx`` port, and back. At
 one update per cycle an entry is needed for every cycle of its life, so
-``COMMIT_DEPTH`` must be at least ``16 + R``. With 128 entries the full rate
-holds up to ``R`` = 112 cycles, taken as about 110 cycles or 130 ns. Beyond it
-the rate falls to ``128 / (16 + R)`` updates per cycle, for example 0.8 at
-``R`` = 144.
+``COMMIT_DEPTH`` must be at least ``18 + R``. With 128 entries the full rate
+holds up to ``R`` = 110 cycles, about 130 ns. Beyond it the rate falls to
+``128 / (18 + R)`` updates per cycle, for example about 0.79 at ``R`` = 144.
 
 128 entries are what the top's estimate of 17,000 cells affords.
 ``COMMIT_DEPTH`` is a parameter of ``almond_wcd``, but the commit index on the
@@ -781,22 +821,26 @@ Floorplan
 Slice
 -----
 
-The slice is 112 x 169.02 um. Its four banks (16.72 x 84 um each) stand in one row
-along the south edge as two facing pairs, local and mirror. The bank pins are
-on one long side, so the west bank of each pair is mirrored (MY) and the east
-bank is not, which puts both pin sides on the 22 um channel between them. That
-channel holds the side's bank read and compare logic. The row is
+The slice is 112 x 175.5 um. Its four banks (16.72 x 84 um each) stand in one
+row along the south edge as two facing pairs, local and mirror. The bank pins
+are on one long side, so the west bank of each pair is mirrored (MY) and the
+east bank is not, which puts both pin sides on the 22 um channel between them.
+That channel holds the side's bank read and compare logic. The row is
 2 x (16.72 + 22 + 16.72) = 111 um wide, which sets the slice width. The log
-(8.36 x 28 um), windows, queues and port registers fill the 85 um between the
+(8.36 x 28 um), windows, queues and port registers fill the 91 um between the
 bank row and the north edge. Macros are never rotated.
 
 The macros cover 4 x 16.72 x 84 + 8.36 x 28 = 5,852 um2. The first cut of
 112 x 157 um assumed 0.15 um2 a cell. The trial synthesis at ``WINDOW_DEPTH``
 14 placed 22,105 cells in 3,941 um2 (0.18 um2 a cell) with about 2,600 taps,
-and the first cut came out at 59 to 60% utilization. For 53%, cells, taps and
-macros of about 9,870 um2 need a core of about 18,620 um2, and with the width
-fixed by the bank row at 112 um the slice grows to 169.02 um, a whole number of
-0.27 um rows.
+and the first cut came out at 59 to 60% utilization. Cells, taps and macros of
+about 9,870 um2 need a core of about 18,620 um2 for 53%, which a height of
+169.02 um gives at placement. That is not enough, because the clock tree, the
+hold buffers on the bank and log inputs (which need 50 ps of hold) and the
+repairs add about 3,200 cells after placement, and a slice of that height
+routes at 55.1%. With the width fixed by the bank row at 112 um, the slice is
+therefore 175.5 um high, a whole number of 0.27 um rows. Its core of
+110.92 x 174.42 um holds the routed slice at 53.4%.
 
 Every slice signal pin is on the north edge in M5. The slice routes on M1 to
 M6.
@@ -804,33 +848,31 @@ M6.
 Top
 ---
 
-The die is 696 x 348 um with the northeast quarter (x > 348, y > 174) notched
-out for the host interface engine. The L holds nine slots of the slice's size,
-three in each quarter. Eight take slices, and the ninth, region C at the L's
-inner corner, takes the top logic. Region C is filled sparsely by its 17,000
-cells, so it also takes the convergence routing and decap.
+The die is 758.16 x 379.08 um with the northeast quarter
+(x > 379.08, y > 189.54) notched out for the host interface engine, so the L
+covers 215,552 um2. The L holds nine slots of the slice's size, three in each
+quarter. Eight take slices, and the ninth, region C at the L's inner corner,
+takes the top logic together with the strip under it and the host column east
+of it.
 
-=====================  ==============  ===========  ===========
-Slot                   x (um)          y (um)       Orientation
-=====================  ==============  ===========  ===========
-slice 0                2 to 114        14 to 171    R0
-slice 1                118 to 230      14 to 171    R0
-region C               234 to 346      14 to 171    none
-slice 2                350 to 462      5 to 162     R0
-slice 3                466 to 578      5 to 162     R0
-slice 4                582 to 694      5 to 162     R0
-slice 5                2 to 114        183 to 340   MX
-slice 6                118 to 230      183 to 340   MX
-slice 7                234 to 346      183 to 340   MX
-=====================  ==============  ===========  ===========
+The die's height sets its size. Two slices, the spine, the peer channel and two
+2 um margins need 2 x 175.5 + 2 x 12 + 2 x 2 = 379 um, rounded up to a whole
+number of 0.54 um row pairs, so that the notch's south edge lies on a row
+boundary. Each half of the die is as wide as it is high. Across the west half
+the slots need only 3 x 112 um, two 4 um gaps, a 2 um margin at the notch and
+a 2 um margin at the west edge, 348 um in all. The 31 um left over form the
+column along the west edge that holds the peer port registers. The east arm's
+slots stand 2 um from the east edge, and the host column, 33 um wide between
+region C and slice 2, holds the host port registers next to the notch's inner
+corner. The floorplan script derives every slot from the slice's size, and
+the document "Almond-WCD integration notes" lists them under Outline.
 
-Across the west half, 3 x 112 um of slots, two 4 um gaps and two 2 um margins
-make the 348 um. The spine is a 12 um channel at y 171 to 183 between the
-southwest quarter and the north row, continued at y 162 to 174 along the
-notch's south edge over the east arm. The peer channel is 12 um at y 2 to 14
-under slices 0 and 1, from the west edge to region C. Slices in R0 face the
-spine with their north edge, and the north row faces it with its south edge
-because it is mirrored.
+The spine is a 12 um channel at y 189.50 to 201.50 across the west half,
+continued at y 177.54 to 189.54 along the notch's south edge over the east arm.
+The peer channel is 12 um at y 2 to 14 under slices 0 and 1, from the west
+edge to region C. Repeaters sit in lanes of rows along the middle of both
+channels. Slices in R0 face the spine with their north edge, and the north row
+faces it with its south edge because it is mirrored (MX).
 
 The top routes signals up to M7. M7 is vertical and the only signal layer over
 a slice, so every east-west route runs in the spine or the peer channel. Those
@@ -841,7 +883,7 @@ Pins                     Edge                              Layers
 =======================  ================================  ===================
 ``host_cmd_*``           notch south edge, next to the     M5
                          inner corner
-``host_rsp_*``           notch west edge, at the spine's   M4, M6
+``host_rsp_*``           notch west edge, at the spine's   M4
                          mouth
 ``peer_*``               west edge, at the peer channel's  M4, M6
                          mouth
@@ -874,9 +916,9 @@ Power
 M1 and M2 carry the standard cell rails. The slice has straps on M5 and M6 and
 its supply pins on M6. The top adds M7 straps, which join the slice M6 straps to
 M8, and an M8 and M9 mesh under the bumps. Bumps are on a 50 um pitch over the
-L only, VDD and VSS alternating, and none over the notch. The L covers 181,656
-um2, which gives about 70 bump sites, and each bump is a feed point in the IR
-analysis.
+L only, VDD and VSS alternating, and none over the notch. On the 215,552 um2
+of the L that gives 81 bumps, 41 VDD and 40 VSS, and the IR analysis feeds
+the grid under every bump.
 
 The specification's limit is a static drop of 3% per rail at 1.25 times peak
 power. The top's drop and the slice's add, so the budget is shared between

@@ -26,7 +26,7 @@ File                              Contents
                                   resync, its own update stream, link delays
                                   and error injection
 ``tb/almond_wcd_tb.sv``           Clocks, resets, host and register drivers,
-                                  port checks and the thirteen runs
+                                  port checks and the fourteen runs
 ``tb/asap7_cells.sv``             Model of the clock gate cell, for ``make sim``
                                   only (sign-off makes its own from Liberty)
 ``tb/sim.mk``                     Make targets ``sim`` and ``sim-<run>``
@@ -67,7 +67,7 @@ link starts and resend requests, and for records:
   increasing order, with no new record until the replay reaches the newest one
 * after each entry to UP, the restore records (every way of the design's
   mirror, none twice, before the end marker), each of which also empties that
-  way of the model's mirror
+  way of the model's mirror when the design restarted since its last restore
 * then the resync records, not before the partner's end marker has entered
   ``peer_rx``, and exactly the valid ways of the local directory as the
   records already sent have left it
@@ -76,8 +76,11 @@ link starts and resend requests, and for records:
 
 After a partner restart the design may drop records that it had not sent.
 Their sequence numbers then show only in its next link start, and their
-commands must answer peer reset. Every command whose record had been sent
-before the restart must answer peer reset too, once 16 cycles have passed.
+commands must answer peer reset. A command whose record had been sent but not
+acknowledged before the restart must answer peer reset too, once 16 cycles have
+passed. Acks are cumulative, so a command whose record is covered by the last
+ack that entered ``peer_rx`` before the restart keeps its own status, even
+while its response still waits in the commit table.
 A partner restart can also cut the design's restore or resync short. Records
 of that walk that were already on their way may still leave until the design's
 next link start, and the sequence numbers that this link start skips belong to
@@ -242,12 +245,31 @@ round_trip         Each slice alone first, on both sides at once (host commands
                    one update per cycle. Then full-rate traffic with an external
                    round trip of about 110 cycles, which must sustain 1,000
                    updates per 1,000 cycles, and of about 220 cycles, which must
-                   come within 10% of the predicted rate ``128 / (16 + R)``.
+                   come within 10% of the predicted rate ``128 / (18 + R)``.
 murphi             The link model's counterexamples, one after the other, as far
                    as the ports allow (see Murphi cases below), then the window
                    cases' nearest pattern on slice 0, a partner restart that walks
                    both of its windows, and replays that reach records still
                    queued in a slice's update FIFO.
+ack_head           Six cases, each from a bring-up of its own. In
+                   ``ack_head_timeout``, with ``ACK_TIMEOUT`` at 200, 60 commands
+                   are acknowledged while ``host_rsp_ready`` stays low, and the
+                   partner drops the 10 records that follow. The host then takes
+                   one response every 150 cycles. The first replayed record must
+                   be the oldest unacknowledged one, 200 to 264 cycles after it
+                   was sent. In ``ack_head_resend``, with ``RESEND_INTERVAL`` at
+                   100 on both sides and the same 60 responses held, the next
+                   record reaches the partner with a bad CRC and four more follow
+                   it. The lost record must be replayed first, at most 40 cycles
+                   after the first resend request enters ``peer_rx``. Each of the
+                   two has a control case with ``host_rsp_ready`` high. In
+                   ``restart_acked``, 40 commands with every status are
+                   acknowledged while their responses are held, and the partner
+                   leaves maintenance without BIST. Every response must keep its
+                   own status. In ``restart_acked_24_of_40`` the partner
+                   acknowledges the first 24 records, drops the other 16 and
+                   restarts from a core reset. The first 24 responses must keep
+                   their own status and the other 16 answer peer reset.
 =================  =================================================================
 
 Figures
@@ -336,6 +358,21 @@ run fails on seeds 1, 2 and 3 with 6 to 10 errors, the first on seed 1 reading
 change in slice 0 alone fails on seeds 1 to 6 in the same way. On the RTL as it
 stands, and on that netlist with no mutant chosen, the run passes.
 
+Acknowledged entries ahead of the lost record
+---------------------------------------------
+
+The ``ack_head`` cases keep acknowledged entries in the commit table ahead of
+the record that is lost, because ``host_rsp_ready`` stays low. The
+``ACK_TIMEOUT`` replay must come 200 to 264 cycles after the lost record left
+``peer_tx``. The 64-cycle margin is the one that the ``link_errors`` timeout
+check allows for the timer, the replay start and the log read, and the control
+case with ``host_rsp_ready`` high takes 216 cycles. A resend request must be
+answered within 40 cycles of entering ``peer_rx``. The control case answers in
+22 cycles, whereas a replay that stepped over the 58 acknowledged entries at
+two cycles each would need 116, more than the resend interval of 100. The
+sign-off bench already holds twelve runs, so ``ack_head`` runs from ``make
+sim`` only.
+
 Murphi cases
 ------------
 
@@ -392,6 +429,16 @@ Case                                   What the run does and checks
                                        design must drop the stale restore
                                        record, and a modify of K must then
                                        answer absent.
+``murphi_second_restart_restore``      The partner inserts K, which the design
+                                       mirrors. The partner's core is reset,
+                                       and once the design has sent K in its
+                                       restore, the partner's core is reset
+                                       again. The design must send K again in
+                                       its next restore (the reference model's
+                                       mirror keeps K), and the partner must
+                                       hold K. The same follows with the
+                                       partner's maintenance without BIST as
+                                       its first restart.
 =====================================  =========================================
 
 The window cases (``tests/cases/window_*.txt``) reach their hazard only with a

@@ -7,6 +7,7 @@ module resync_pending (
   input logic        link_entered,
   input logic        partner_end,
   input logic        restore_pending,
+  input logic        silent,
   input logic        request_grant,
   input logic        response_valid,
   input logic [2:0]  response_slice,
@@ -29,6 +30,7 @@ module resync_pending (
     logic        clear_valid;
     logic [63:0] clear_entry;
     logic [7:0]  clear_slice;
+    logic [7:0]  rewind_hold;
   } walk_outputs_t;
 
   logic          clk;
@@ -49,6 +51,7 @@ module resync_pending (
     .link_entered   (link_entered),
     .partner_end    (partner_end),
     .restore_pending(restore_pending),
+    .silent         (silent),
     .in_service     (original.in_service),
     .walking        (original.walking),
     .request_valid  (original.request_valid),
@@ -67,7 +70,8 @@ module resync_pending (
     .clear_valid    (original.clear_valid),
     .clear_entry    (original.clear_entry),
     .clear_slice    (original.clear_slice),
-    .clear_take     (clear_take)
+    .clear_take     (clear_take),
+    .rewind_hold    (original.rewind_hold)
   );
 
   wcd_resync_mutant u_mutant (
@@ -78,6 +82,7 @@ module resync_pending (
     .link_entered   (link_entered),
     .partner_end    (partner_end),
     .restore_pending(restore_pending),
+    .silent         (silent),
     .in_service     (mutant.in_service),
     .walking        (mutant.walking),
     .request_valid  (mutant.request_valid),
@@ -96,7 +101,8 @@ module resync_pending (
     .clear_valid    (mutant.clear_valid),
     .clear_entry    (mutant.clear_entry),
     .clear_slice    (mutant.clear_slice),
-    .clear_take     (clear_take)
+    .clear_take     (clear_take),
+    .rewind_hold    (mutant.rewind_hold)
   );
 
   always_ff @(posedge clk) begin
@@ -142,6 +148,7 @@ module resync_pending (
       assert (u_original.clear_done == u_mutant.clear_done);
       assert (u_original.walk_entry_held == u_mutant.walk_entry_held);
       assert (u_original.hold_slice == u_mutant.hold_slice);
+      assert (u_original.mirror_stale == u_mutant.mirror_stale);
     end
   end
 

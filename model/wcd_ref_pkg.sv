@@ -347,6 +347,7 @@ package wcd_ref_pkg;
     bit [31:0] seq;
     bit        may_peer_reset;
     bit        must_peer_reset;
+    bit        acked;
     longint    accepted;
   } response_t;
 
@@ -374,6 +375,7 @@ package wcd_ref_pkg;
     bit        ack_sent;
     bit        partner_restore_done;
     bit        directory_lost;
+    bit        mirror_stale;
     longint    down_start;
     int        resend_interval = 256;
     int        crc_errors;
@@ -432,6 +434,7 @@ package wcd_ref_pkg;
       gap_open = 0;
       partner_restore_done = 0;
       directory_lost = 1;
+      mirror_stale = 1;
       next_seq = 0;
       sent.delete();
       in_replay = 0;
@@ -457,6 +460,7 @@ package wcd_ref_pkg;
     // Maintenance takes the link down silently. Every flit is dropped until the first link start after it.
     function void enter_maintenance();
       link_state = LINK_MAINTENANCE;
+      mirror_stale = 1;
       start_received = 0;
       gap_open = 0;
       partner_restore_done = 0;
@@ -516,6 +520,7 @@ package wcd_ref_pkg;
     endfunction
 
     function void receive_up(flit_t flit);
+      if (flit.kind != KIND_START) take_ack(flit.ack);
       case (flit.kind)
         KIND_START: begin
           if (!flit.op[0]) partner_restart(flit.seq);
@@ -555,6 +560,13 @@ package wcd_ref_pkg;
       end
     endfunction
 
+    // Acks are cumulative, so mark every response whose record the ack covers.
+    function void take_ack(bit [11:0] ack);
+      foreach (responses[i]) begin
+        if (!responses[i].acked && ack_covers(ack, responses[i].seq)) responses[i].acked = 1;
+      end
+    endfunction
+
     // A link start with the seen bit clear while up: the partner restarted.
     function void partner_restart(bit [31:0] partner_seq);
       partner_restarts++;
@@ -565,7 +577,9 @@ package wcd_ref_pkg;
       partner_restore_done = 0;
       cut_phase = phase == PHASE_RESTORE || phase == PHASE_RESYNC ? phase : PHASE_NONE;
       phase = PHASE_NONE;
+      // An update that the partner had acknowledged keeps its own status.
       foreach (responses[i]) begin
+        if (responses[i].acked) continue;
         responses[i].may_peer_reset = 1;
         responses[i].must_peer_reset = 1;
       end
@@ -663,6 +677,7 @@ package wcd_ref_pkg;
         response.seq = next_seq;
         response.may_peer_reset = 1;
         response.must_peer_reset = 1;
+        response.acked = 0;
         response.accepted = item.accepted;
         responses.push_back(response);
         if (item.op != OP_NONE) void'(applied_dir.apply(item.op, item.entry));
@@ -719,6 +734,7 @@ package wcd_ref_pkg;
           end
         end
         phase = PHASE_RESYNC;
+        mirror_stale = 0;
         return;
       end
       if (flit.op == OP_NONE && flit.entry[3:0] != 0) begin
@@ -727,7 +743,7 @@ package wcd_ref_pkg;
         if (restore_sent.exists(flit.entry)) error($sformatf("restore record %0d sends %016h twice", flit.seq, flit.entry));
         restore_sent[flit.entry] = 1;
         restore_records++;
-        void'(mirror_dir.apply(OP_INVALIDATE, flit.entry));
+        if (mirror_stale) void'(mirror_dir.apply(OP_INVALIDATE, flit.entry));
         return;
       end
       // Host commands wait behind the resync, so the walk sees exactly the updates already sent.
@@ -771,6 +787,7 @@ package wcd_ref_pkg;
       response.seq = flit.seq;
       response.may_peer_reset = item.may_peer_reset;
       response.must_peer_reset = 0;
+      response.acked = 0;
       response.accepted = item.accepted;
       responses.push_back(response);
     endfunction

@@ -437,6 +437,8 @@ module almond_wcd #(
   logic [2:0]           read_slice;
   logic [1:0]           read_op;
   logic                 read_done;
+  logic [INDEX_W-1:0]   ack_walk_index;
+  logic [2:0]           ack_walk_slice;
 
   for (genvar s = 0; s < 8; s++) begin : g_cpl_index
     assign cpl_table_index[s*INDEX_W +: INDEX_W] = cpl_index[s*7 +: INDEX_W];
@@ -478,7 +480,9 @@ module almond_wcd #(
     .read_index   (read_index),
     .read_slice   (read_slice),
     .read_op      (read_op),
-    .read_done    (read_done)
+    .read_done    (read_done),
+    .walk_index   (ack_walk_index),
+    .walk_slice   (ack_walk_slice)
   );
 
   // log reads and directory walks
@@ -548,6 +552,8 @@ module almond_wcd #(
     .read_slice    (read_slice),
     .read_op       (read_op),
     .read_done     (read_done),
+    .walk_index    (ack_walk_index),
+    .walk_slice    (ack_walk_slice),
     .request_valid (request_valid[0]),
     .request_slice (request_slice[2:0]),
     .request_addr  (request_addr[5:0]),
@@ -563,12 +569,16 @@ module almond_wcd #(
   );
 
   // restore and resync
+  logic        silent;
   logic        link_entered;
   logic        partner_end;
   logic        clear_valid;
   logic [63:0] clear_entry;
   logic [7:0]  clear_slice;
   logic        clear_take;
+  logic [7:0]  rewind_hold;
+
+  assign silent = maintenance | ~slices_ready;
 
   wcd_resync u_resync (
     .clk            (core_clk),
@@ -578,6 +588,7 @@ module almond_wcd #(
     .link_entered   (link_entered),
     .partner_end    (partner_end),
     .restore_pending(restore_valid),
+    .silent         (silent),
     .in_service     (in_service),
     .walking        (walking),
     .request_valid  (request_valid[1]),
@@ -596,11 +607,11 @@ module almond_wcd #(
     .clear_valid    (clear_valid),
     .clear_entry    (clear_entry),
     .clear_slice    (clear_slice),
-    .clear_take     (clear_take)
+    .clear_take     (clear_take),
+    .rewind_hold    (rewind_hold)
   );
 
   // peer link
-  logic        silent;
   logic        start_pending;
   logic        start_seen;
   logic        start_sent;
@@ -612,8 +623,6 @@ module almond_wcd #(
   logic [7:0]  mir_valid;
   logic [1:0]  mir_op;
   logic [63:0] mir_entry;
-
-  assign silent = maintenance | ~slices_ready;
 
   wcd_peer_tx u_peer_tx (
     .clk            (core_clk),
@@ -688,6 +697,7 @@ module almond_wcd #(
     .mir_credit         (mir_credit),
     .mirror_credits_home(mirror_credits_home),
     .slice_ready        (~clear_busy),
+    .rewind_hold        (rewind_hold),
     .crc_error          (crc_error)
   );
 

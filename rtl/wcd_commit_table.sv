@@ -50,7 +50,11 @@ module wcd_commit_table
   input  logic [INDEX_W-1:0] read_index,
   output logic [2:0]         read_slice,
   output logic [1:0]         read_op,
-  output logic               read_done
+  output logic               read_done,
+
+  // slice of the entry at the replay's ack walk
+  input  logic [INDEX_W-1:0] walk_index,
+  output logic [2:0]         walk_slice
 );
 
   localparam int COUNT_W = $clog2(COMMIT_DEPTH + 1);
@@ -61,6 +65,7 @@ module wcd_commit_table
   logic [2:0]              entry_slice [COMMIT_DEPTH];
   logic                    entry_host [COMMIT_DEPTH];
   logic [1:0]              entry_outcome [COMMIT_DEPTH];
+  logic                    entry_reset [COMMIT_DEPTH];
   logic [ROWS-1:0]         alloc_row;
   logic [7:0]              alloc_column;
   logic [ROWS-1:0]         cpl_row [8];
@@ -76,6 +81,7 @@ module wcd_commit_table
   logic                    head_valid;
   logic [15:0]             head_tag;
   logic [1:0]              head_outcome;
+  logic                    head_reset;
   logic                    head_done;
   logic [3:0]              head_status;
   logic                    head_host;
@@ -86,6 +92,7 @@ module wcd_commit_table
   logic                    next_host;
   logic [2:0]              next_slice;
   logic [1:0]              next_op;
+  logic                    next_reset;
   logic                    head_acked;
   logic [11:0]             ack_distance;
   logic [11:0]             new_distance;
@@ -93,8 +100,9 @@ module wcd_commit_table
   logic                    acked_after;
   logic                    new_acked_here;
   logic                    new_acked_after;
-  logic [COUNT_W-1:0]      abort_count;
-  logic                    aborting;
+  logic [11:0]             newest_seq;
+  logic                    unacked;
+  logic                    ack_moved;
   logic                    release_now;
   logic                    timer_run;
   logic [15:0]             timer;
@@ -132,6 +140,10 @@ module wcd_commit_table
     logic [2:0]  slice;
     logic        host;
     logic [1:0]  outcome;
+    logic [INDEX_W-1:0] offset;
+    logic        acked;
+    logic        reset_clk;
+    logic        peer_reset;
 
     assign alloc_hit = alloc_row[i / 8] & alloc_column[i % 8];
 
@@ -170,11 +182,28 @@ module wcd_commit_table
       outcome <= cpl_value;
     end
 
+    // A partner restart marks every entry that its ack does not cover. Acks are cumulative, so
+    // those are the entries more than ack_distance past the head.
+    assign offset = INDEX_W'(i) - head_index;
+    assign acked = acked_here & (offset <= ack_distance[INDEX_W-1:0]);
+
+    wcd_clock_gate u_reset_gate (
+      .clk      (clk),
+      .enable   (alloc_hit | abort | reset),
+      .scan_en  (scan_en),
+      .gated_clk(reset_clk)
+    );
+
+    always_ff @(posedge reset_clk) begin
+      peer_reset <= ~reset & (alloc_hit ? abort : peer_reset | (abort & ~acked));
+    end
+
     assign entry_tag[i] = tag;
     assign entry_op[i] = op;
     assign entry_slice[i] = slice;
     assign entry_host[i] = host;
     assign entry_outcome[i] = outcome;
+    assign entry_reset[i] = peer_reset;
   end
 
   // fill count and room
@@ -209,12 +238,14 @@ module wcd_commit_table
     next_host = 1'b0;
     next_slice = 3'h0;
     next_op = 2'h0;
+    next_reset = 1'b0;
     for (int r = 0; r < ROWS; r++) begin
       logic [15:0] row_tag;
       logic [1:0]  row_outcome;
       logic        row_host;
       logic [2:0]  row_slice;
       logic [1:0]  row_op;
+      logic        row_reset;
 
       // select the column within the row
       row_tag = 16'h0;
@@ -222,12 +253,14 @@ module wcd_commit_table
       row_host = 1'b0;
       row_slice = 3'h0;
       row_op = 2'h0;
+      row_reset = 1'b0;
       for (int c = 0; c < 8; c++) begin
         row_tag = row_tag | ({16{read_column[c]}} & entry_tag[r*8+c]);
         row_outcome = row_outcome | ({2{read_column[c]}} & entry_outcome[r*8+c]);
         row_host = row_host | (read_column[c] & entry_host[r*8+c]);
         row_slice = row_slice | ({3{read_column[c]}} & entry_slice[r*8+c]);
         row_op = row_op | ({2{read_column[c]}} & entry_op[r*8+c]);
+        row_reset = row_reset | (read_column[c] & entry_reset[r*8+c]);
       end
 
       // then the row
@@ -236,6 +269,7 @@ module wcd_commit_table
       next_host = next_host | (read_row[r] & row_host);
       next_slice = next_slice | ({3{read_row[r]}} & row_slice);
       next_op = next_op | ({2{read_row[r]}} & row_op);
+      next_reset = next_reset | (read_row[r] & row_reset);
     end
   end
 
@@ -253,12 +287,17 @@ module wcd_commit_table
     head_host <= next_host;
     head_slice <= next_slice;
     head_op <= next_op;
+    head_reset <= next_reset;
   end
 
-  // keep the last ack
+  // Keep the last ack. A partner restart acknowledges every outstanding entry, up to the newest.
+  assign newest_seq = head_seq[11:0] + 12'(release_now) + 12'(count_next) - 12'h1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ack_value <= 12'hFFF;
+    end else if (abort) begin
+      ack_value <= newest_seq;
     end else if (ack_valid) begin
       ack_value <= ack_received;
     end
@@ -286,19 +325,6 @@ module wcd_commit_table
     end
   end
 
-  // answer every outstanding entry with peer reset after a partner restart
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      abort_count <= '0;
-    end else if (abort) begin
-      abort_count <= count_next;
-    end else if (release_now && aborting) begin
-      abort_count <= abort_count - 1'b1;
-    end
-  end
-
-  assign aborting = abort_count != '0;
-
   // status from the outcome and the op
   assign head_done = head_outcome != 2'h0;
 
@@ -315,18 +341,21 @@ module wcd_commit_table
   end
 
   // release the head when its completion and its ack are in
-  assign release_now = head_valid & head_done & (head_acked | aborting) & (~head_host | rsp_room);
+  assign release_now = head_valid & head_done & head_acked & (~head_host | rsp_room);
   assign release_valid = release_now;
   assign release_slice = head_slice;
   assign rsp_push = release_now & head_host;
-  assign rsp_data = {head_tag, aborting ? ST_PEER_RESET : head_status, head_seq[11:0]};
+  assign rsp_data = {head_tag, head_reset ? ST_PEER_RESET : head_status, head_seq[11:0]};
 
-  // ack timeout on the head entry
-  assign timer_run = link_up & ~replay_active & head_valid & ~head_acked & ~aborting;
+  // Time the oldest unacknowledged record, which may sit behind acknowledged entries that wait for
+  // the response port. The wait restarts when an ack moves past it.
+  assign unacked = acked_here ? COUNT_W'(ack_distance[INDEX_W-1:0]) + 1'b1 < count : count != '0;
+  assign ack_moved = ack_valid & (ack_received != ack_value);
+  assign timer_run = link_up & ~replay_active & unacked;
   assign timeout = timer_run & (timer == ack_timeout);
 
   always_ff @(posedge clk) begin
-    if (reset || !timer_run || release_now || timeout) begin
+    if (reset || !timer_run || ack_moved || timeout) begin
       timer <= 16'h0;
     end else begin
       timer <= timer + 16'h1;
@@ -336,5 +365,12 @@ module wcd_commit_table
   assign read_slice = head_slice;
   assign read_op = head_op;
   assign read_done = head_done;
+
+  always_comb begin
+    walk_slice = 3'h0;
+    for (int i = 0; i < COMMIT_DEPTH; i++) begin
+      walk_slice = walk_slice | ({3{walk_index == INDEX_W'(i)}} & entry_slice[i]);
+    end
+  end
 
 endmodule

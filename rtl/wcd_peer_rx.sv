@@ -59,6 +59,7 @@ module wcd_peer_rx
   input  logic [7:0]   mir_credit,
   output logic         mirror_credits_home,
   input  logic [7:0]   slice_ready,
+  input  logic [7:0]   rewind_hold,
 
   output logic         crc_error
 );
@@ -280,7 +281,7 @@ module wcd_peer_rx
   assign record_in_order = handle_as_up && flit_kind == KIND_RECORD && equal;
   assign needs_mirror = record_in_order && flit_op != OP_NONE;
   assign needs_restore = record_in_order && flit_op == OP_NONE && flit_restore && directory_lost;
-  assign mirror_ok = |(flit_slice & mirror_room & slice_ready);
+  assign mirror_ok = |(flit_slice & mirror_room & slice_ready & ~rewind_hold);
   assign stall = (needs_mirror & ~mirror_ok) | (needs_restore & restore_valid);
   assign consume = flit_valid & ~stall;
   assign accept = consume & record_in_order;

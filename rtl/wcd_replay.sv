@@ -28,6 +28,8 @@ module wcd_replay
   input  logic [2:0]         read_slice,
   input  logic [1:0]         read_op,
   input  logic               read_done,
+  output logic [INDEX_W-1:0] walk_index,
+  input  logic [2:0]         walk_slice,
 
   // log reads
   output logic               request_valid,
@@ -63,6 +65,13 @@ module wcd_replay
   logic [1:0]    op;
   logic [5:0]    tail [8];
   logic [5:0]    slot [8];
+  logic [5:0]    passed [8];
+  logic [7:0]    passed_total;
+  logic [31:0]   walk_seq;
+  logic [11:0]   walk_distance;
+  logic          walk_step;
+  logic          walk_passes;
+  logic          walk_behind;
   logic [11:0]   ack_distance;
   logic          cursor_acked;
   logic          begin_now;
@@ -76,6 +85,35 @@ module wcd_replay
         tail[s] <= 6'd0;
       end else if (release_valid && release_slice == 3'(s)) begin
         tail[s] <= tail[s] + 6'd1;
+      end
+    end
+  end
+
+  // Walk ahead of the head over acknowledged entries, counting them per slice, so that a replay
+  // starts at the oldest unacknowledged record with every slice's log slot known.
+  assign walk_seq = head_seq + 32'(passed_total);
+  assign walk_index = walk_seq[INDEX_W-1:0];
+  assign walk_distance = ack_value - walk_seq[11:0];
+  assign walk_step = walk_seq != next_seq && walk_distance < 12'(COMMIT_DEPTH);
+
+  // A release at the walk's own entry only moves the walk along with the head.
+  assign walk_passes = walk_step && (passed_total != 8'd0 || !release_valid);
+  assign walk_behind = release_valid && passed_total != 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      passed_total <= 8'd0;
+    end else begin
+      passed_total <= passed_total + 8'(walk_passes) - 8'(walk_behind);
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_passed
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        passed[s] <= 6'd0;
+      end else begin
+        passed[s] <= passed[s] + 6'(walk_passes && walk_slice == 3'(s)) - 6'(walk_behind && release_slice == 3'(s));
       end
     end
   end
@@ -155,12 +193,12 @@ module wcd_replay
     end
   end
 
-  // cursor and per-slice slots, loaded from the head at each start
+  // cursor and per-slice slots, loaded from the walk at each start
   always_ff @(posedge clk) begin
     if (begin_now) begin
-      cursor <= head_seq;
+      cursor <= walk_seq;
       for (int s = 0; s < 8; s++) begin
-        slot[s] <= tail[s];
+        slot[s] <= tail[s] + passed[s];
       end
     end else if (state == DECIDE && step) begin
       cursor <= cursor + 32'd1;

@@ -26,7 +26,7 @@ module wcd_request_arbiter (
   input  logic [127:0] beat_data
 );
 
-  logic [7:0]  busy;
+  logic [7:0]  flight;
   logic [7:0]  owner;
   logic [7:0]  full;
   logic [63:0] entry [8];
@@ -36,12 +36,22 @@ module wcd_request_arbiter (
   logic [5:0]  grant_addr;
   logic [7:0]  grant_select;
   logic [7:0]  take_select;
-  logic [5:0]  ready_slice;
+  logic [7:0]  beat_done;
+  logic [2:0]  walk_slice;
+  logic [2:0]  replay_slice;
+  logic [1:0]  replay_beats;
+  logic        replay_beat;
+  logic        replay_full;
+  logic [63:0] replay_entry;
   logic        bus_clk;
+  logic        replay_clk;
 
-  // grant one request a cycle and one per slice, the replay first
-  assign request_grant[0] = request_valid[0] & ~busy[request_slice[2:0]];
-  assign request_grant[1] = request_valid[1] & ~busy[request_slice[5:3]] & ~request_grant[0];
+  // Grant one request a cycle and one per slice, the replay first. A slice is held only while its
+  // beats are in flight, and the replay has its own response register, so a walk response that
+  // waits to be taken never blocks a replay read of the same slice.
+  assign request_grant[0] = request_valid[0] & ~flight[request_slice[2:0]] & ~replay_full;
+  assign request_grant[1] = request_valid[1] & ~flight[request_slice[5:3]] & ~full[request_slice[5:3]]
+                          & ~request_grant[0];
   assign grant_any = |request_grant;
   assign grant_slice = request_grant[0] ? request_slice[2:0] : request_slice[5:3];
   assign grant_kind = request_grant[0] ? request_kind[1:0] : request_kind[3:2];
@@ -68,21 +78,25 @@ module wcd_request_arbiter (
     req_addr <= grant_addr;
   end
 
-  // collect four beats per slice, low half first, and hold the entry until it is taken
+  // collect the walks' four beats per slice, low half first, and hold the entry until it is taken
   for (genvar s = 0; s < 8; s++) begin : g_slice
     logic [1:0]  beats;
     logic [63:0] assembled;
+    logic        walk_beat;
     logic        beat_clk;
+
+    assign walk_beat = flight[s] & owner[s] & beat_valid[s];
+    assign beat_done[s] = flight[s] & beat_valid[s] & (owner[s] ? beats == 2'd3 : replay_beats == 2'd3);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         beats <= 2'd0;
         full[s] <= 1'b0;
       end else begin
-        if (busy[s] && beat_valid[s]) begin
+        if (walk_beat) begin
           beats <= beats + 2'd1;
         end
-        if (busy[s] && beat_valid[s] && beats == 2'd3) begin
+        if (walk_beat && beats == 2'd3) begin
           full[s] <= 1'b1;
         end else if (take_select[s]) begin
           full[s] <= 1'b0;
@@ -92,7 +106,7 @@ module wcd_request_arbiter (
 
     wcd_clock_gate u_beat_gate (
       .clk      (clk),
-      .enable   ((busy[s] & beat_valid[s]) | reset),
+      .enable   (walk_beat | reset),
       .scan_en  (scan_en),
       .gated_clk(beat_clk)
     );
@@ -104,39 +118,64 @@ module wcd_request_arbiter (
     assign entry[s] = assembled;
   end
 
-  // offer each requester its lowest full slice
-  for (genvar k = 0; k < 2; k++) begin : g_requester
-    logic [7:0] ready;
+  // collect the replay's beats from the slice that it was granted
+  assign replay_beat = flight[replay_slice] & ~owner[replay_slice] & beat_valid[replay_slice];
 
-    assign ready = full & (k == 0 ? ~owner : owner);
-    assign response_valid[k] = |ready;
-
-    always_comb begin
-      ready_slice[3*k +: 3] = 3'd0;
-      for (int s = 7; s >= 0; s--) begin
-        if (ready[s]) begin
-          ready_slice[3*k +: 3] = 3'(s);
-        end
-      end
-    end
-
-    assign response_entry[64*k +: 64] = entry[ready_slice[3*k +: 3]];
-  end
-
-  // The replay has one request in flight, so only the walks need the slice.
-  assign response_slice = ready_slice[5:3];
-  assign take_select = ({8{response_take[0]}} & (8'(1) << ready_slice[2:0]))
-                     | ({8{response_take[1]}} & (8'(1) << ready_slice[5:3]));
-
-  // a slice is busy from its grant until its response is taken
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy <= 8'h0;
-      owner <= 8'h0;
+      replay_beats <= 2'd0;
+      replay_full <= 1'b0;
     end else begin
-      busy <= (busy & ~take_select) | grant_select;
+      if (replay_beat) begin
+        replay_beats <= replay_beats + 2'd1;
+      end
+      if (replay_beat && replay_beats == 2'd3) begin
+        replay_full <= 1'b1;
+      end else if (response_take[0]) begin
+        replay_full <= 1'b0;
+      end
+    end
+  end
+
+  wcd_clock_gate u_replay_gate (
+    .clk      (clk),
+    .enable   (replay_beat | reset),
+    .scan_en  (scan_en),
+    .gated_clk(replay_clk)
+  );
+
+  always_ff @(posedge replay_clk) begin
+    replay_entry <= {beat_data[16*replay_slice +: 16], replay_entry[63:16]};
+  end
+
+  // offer the walks their lowest full slice, and the replay its own entry
+  always_comb begin
+    walk_slice = 3'd0;
+    for (int s = 7; s >= 0; s--) begin
+      if (full[s]) begin
+        walk_slice = 3'(s);
+      end
+    end
+  end
+
+  assign response_valid = {|full, replay_full};
+  assign response_entry = {entry[walk_slice], replay_entry};
+  assign response_slice = walk_slice;
+  assign take_select = {8{response_take[1]}} & (8'(1) << walk_slice);
+
+  // a slice is in flight from its grant until its last beat
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flight <= 8'h0;
+      owner <= 8'h0;
+      replay_slice <= 3'd0;
+    end else begin
+      flight <= (flight & ~beat_done) | grant_select;
       if (grant_any) begin
         owner[grant_slice] <= request_grant[1];
+      end
+      if (request_grant[0]) begin
+        replay_slice <= request_slice[2:0];
       end
     end
   end

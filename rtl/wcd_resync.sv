@@ -12,6 +12,7 @@ module wcd_resync
   input  logic        link_entered,
   input  logic        partner_end,
   input  logic        restore_pending,
+  input  logic        silent,
   output logic        in_service,
   output logic        walking,
 
@@ -36,7 +37,10 @@ module wcd_resync
   output logic        clear_valid,
   output logic [63:0] clear_entry,
   output logic [7:0]  clear_slice,
-  input  logic        clear_take
+  input  logic        clear_take,
+
+  // partner updates held from slices that wait for a rewind
+  output logic [7:0]  rewind_hold
 );
 
   localparam logic [11:0] END_HASH = key_hash(entry_key(RESTORE_END));
@@ -67,9 +71,11 @@ module wcd_resync
   logic        record_done;
   logic        clear_done;
   logic        offer_done;
+  logic        clear_needed;
   logic        found;
   logic        entry_clk;
   logic [63:0] walk_entry_held;
+  logic        mirror_stale;
 
   // every entry to UP starts a new walk, once earlier requests have drained
   always_ff @(posedge clk) begin
@@ -113,8 +119,19 @@ module wcd_resync
   assign found = response_entry != 64'h0;
   assign response_take = response_valid & ~holding;
 
-  // A restored way leaves as a record and as an invalidate of the own mirror, in either order.
-  assign offer_done = (record_done | walk_take) & (clear_done | clear_take | phase != RESTORE);
+  // The mirror may be stale after this side has been silent, because the partner's records were
+  // dropped meanwhile. Only then does the restore walk empty each way that it sends, so that a side
+  // whose partner restarted keeps its copy until the partner's resync has rewritten it.
+  always_ff @(posedge clk) begin
+    if (reset || silent) begin
+      mirror_stale <= 1'b1;
+    end else if (phase == RESTORE && phase_done && link_up) begin
+      mirror_stale <= 1'b0;
+    end
+  end
+
+  // A restored way leaves as a record and, from a stale mirror, as an invalidate, in either order.
+  assign offer_done = (record_done | walk_take) & (clear_done | clear_take | ~clear_needed);
 
   always_ff @(posedge clk) begin
     if (reset || !holding) begin
@@ -208,6 +225,15 @@ module wcd_resync
 
   assign walking = pending | (phase != IDLE && phase != DONE);
 
+  // A slice answers a rewind only when drained, so hold the partner's updates to it meanwhile.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rewind_hold <= 8'h0;
+    end else begin
+      rewind_hold <= rewind_phase && link_up ? active : 8'h0;
+    end
+  end
+
   // hold the walked way
   wcd_clock_gate u_entry_gate (
     .clk      (clk),
@@ -227,7 +253,8 @@ module wcd_resync
   assign walk_entry = phase == MARKER ? RESTORE_END : walk_entry_held;
   assign walk_slice = 8'(1) << (phase == MARKER ? END_SLICE : hold_slice);
 
-  assign clear_valid = holding && phase == RESTORE && !clear_done;
+  assign clear_needed = phase == RESTORE && mirror_stale;
+  assign clear_valid = holding && clear_needed && !clear_done;
   assign clear_entry = walk_entry_held;
   assign clear_slice = 8'(1) << hold_slice;
 

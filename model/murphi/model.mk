@@ -2,7 +2,7 @@
 
 MODEL_DIR := model/murphi
 MODEL_BUILD := build/model
-MODEL_NAMES := wcd_link wcd_link_maintenance wcd_link_two_updates wcd_window
+MODEL_NAMES := wcd_link wcd_link_maintenance wcd_link_two_updates wcd_link_second_failure wcd_window
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_THREADS := 2
 MODEL_TIME_LIMIT := 300
@@ -28,6 +28,16 @@ $(MODEL_BUILD)/wcd_link_two_updates.m: $(MODEL_DIR)/wcd_link.m
 	@echo "model: deriving $@"
 	sed -e 's/^  HOST_BUDGET: 1;/  HOST_BUDGET: 2;/' -e 's/^  LOSS_BUDGET: 1;/  LOSS_BUDGET: 0;/' -e 's/^  MAINTENANCE_RUN: false;/  MAINTENANCE_RUN: true;/' -e '/^liveness/,$$d' $< > $@
 	grep -q "^  HOST_BUDGET: 2;" $@
+	grep -q "^  LOSS_BUDGET: 0;" $@
+	grep -q "^  MAINTENANCE_RUN: true;" $@
+
+# The third has two restarts, so that a core reset can hit a restore or resync that a
+# maintenance or another core reset started, with no flit loss and no liveness property.
+$(MODEL_BUILD)/wcd_link_second_failure.m: $(MODEL_DIR)/wcd_link.m
+	@mkdir -p $(MODEL_BUILD)
+	@echo "model: deriving $@"
+	sed -e 's/^  RESTART_BUDGET: 1;/  RESTART_BUDGET: 2;/' -e 's/^  LOSS_BUDGET: 1;/  LOSS_BUDGET: 0;/' -e 's/^  MAINTENANCE_RUN: false;/  MAINTENANCE_RUN: true;/' -e '/^liveness/,$$d' $< > $@
+	grep -q "^  RESTART_BUDGET: 2;" $@
 	grep -q "^  LOSS_BUDGET: 0;" $@
 	grep -q "^  MAINTENANCE_RUN: true;" $@
 

@@ -67,6 +67,7 @@ type
     phase: phase_t;
     walk: walk_t;
     directory_lost: boolean;
+    mirror_stale: boolean;
     partner_end: boolean;
     send_start: boolean;
 
@@ -102,6 +103,7 @@ var
   channel: array[side_t] of channel_t;
   losses: 0..LOSS_BUDGET;
   restarts: 0..RESTART_BUDGET;
+  first_restart: side_t;
 
 
 -- directory rules
@@ -374,14 +376,18 @@ begin
   ch.count := ch.count - 1;
 end;
 
--- keep what was outstanding, for the check after the restore
+-- Keep what was outstanding, for the check after the restore. A second reset before that
+-- check adds to the list, since the first reset's updates are still unknown.
 procedure note_unknown(var c: controller_t);
 begin
-  c.unknown_count := 0;
-  undefine c.unknown;
+  if !c.restored then
+    c.unknown_count := 0;
+    undefine c.unknown;
+  end;
   for i: slot_t do
     if i < c.count then
       if c.entry[(c.head + i) % DEPTH].host then
+        assert c.unknown_count < DEPTH "too many unknown updates to keep";
         c.unknown[c.unknown_count] := c.entry[(c.head + i) % DEPTH].body;
         c.unknown_count := c.unknown_count + 1;
       end;
@@ -407,6 +413,7 @@ begin
   c.local := empty_dir();
   c.mirror := empty_dir();
   c.directory_lost := true;
+  c.mirror_stale := true;
   c.restored := true;
 end;
 
@@ -453,6 +460,7 @@ begin
   end;
   losses := 0;
   restarts := 0;
+  undefine first_restart;
 end;
 
 
@@ -488,14 +496,18 @@ ruleset s: side_t do
       end;
     end;
 
-    -- empty the mirror way as it is sent
+    -- A mirror that may be stale is emptied as it is sent. A side whose partner restarted
+    -- keeps its copy until the partner's resync has rewritten it.
     if found then
       allocate(side[s], OP_NONE, k, side[s].mirror[k], false, false);
-      side[s].mirror := apply(side[s].mirror, OP_INVALIDATE, k, 0);
+      if side[s].mirror_stale then
+        side[s].mirror := apply(side[s].mirror, OP_INVALIDATE, k, 0);
+      end;
       side[s].walk := k + 1;
     else
       allocate(side[s], OP_NONE, 0, 0, true, false);
       side[s].phase := RESTORE_DONE;
+      side[s].mirror_stale := false;
       undefine side[s].walk;
     end;
   end;
@@ -647,23 +659,28 @@ ruleset s: side_t do
   end;
 
   -- Reset the core of one side. It leaves reset at once, since the partner may do as much
-  -- as it likes meanwhile, and flits wait on the link while it is in reset.
+  -- as it likes meanwhile, and flits wait on the link while it is in reset. A second
+  -- restart hits the side that restarted first, because the partner then holds the only
+  -- copy of its directory.
   rule "core reset"
     CORE_RESET & restarts < RESTART_BUDGET & side[s].link = UP
+    & (restarts = 0 | first_restart = s)
   ==>
   begin
     note_unknown(side[s]);
     reset_controller(side[s]);
     side[s].tag := side[s].tag + 1;
     restarts := restarts + 1;
+    first_restart := s;
   end;
 
   -- maintenance, with or without BIST
   rule "enter maintenance"
     MAINTENANCE_RUN & restarts < RESTART_BUDGET & side[s].link = UP & side[s].phase = SERVICE
-    & side[s].count = 0
+    & side[s].count = 0 & (restarts = 0 | first_restart = s)
   ==>
   begin
+    first_restart := s;
     side[s].link := MAINTENANCE;
     undefine side[s].phase;
     clear_receive(side[s]);
@@ -685,6 +702,7 @@ ruleset s: side_t do
       end;
       side[s].tag := side[s].tag + 1;
       side[s].link := DOWN;
+      side[s].mirror_stale := true;
       side[s].send_start := true;
     end;
   end;
