@@ -100,6 +100,11 @@ module wcd_commit_table
   logic                    acked_after;
   logic                    new_acked_here;
   logic                    new_acked_after;
+  logic [COMMIT_DEPTH-1:0] acked_span;
+  logic [COMMIT_DEPTH-1:0] acked_rotate [INDEX_W+1];
+  logic [COMMIT_DEPTH-1:0] acked_mask;
+  logic [ROWS-1:0]         walk_row;
+  logic [7:0]              walk_column;
   logic [11:0]             newest_seq;
   logic                    unacked;
   logic                    ack_moved;
@@ -129,6 +134,24 @@ module wcd_commit_table
     end
   end
 
+  // Acks are cumulative, so the entries that the held ack covers run from the head to ack_distance
+  // past it. Rotate that span from index 0 to the head's index.
+  always_comb begin
+    for (int j = 0; j < COMMIT_DEPTH; j++) begin
+      acked_span[j] = acked_here & (INDEX_W'(j) <= ack_distance[INDEX_W-1:0]);
+    end
+  end
+
+  assign acked_rotate[0] = acked_span;
+
+  for (genvar k = 0; k < INDEX_W; k++) begin : g_rotate
+    assign acked_rotate[k+1] = head_index[k]
+      ? {acked_rotate[k][COMMIT_DEPTH-1-(1<<k):0], acked_rotate[k][COMMIT_DEPTH-1:COMMIT_DEPTH-(1<<k)]}
+      : acked_rotate[k];
+  end
+
+  assign acked_mask = acked_rotate[INDEX_W];
+
   // write the fields at allocation and the outcome at completion
   for (genvar i = 0; i < COMMIT_DEPTH; i++) begin : g_entry
     logic        alloc_hit;
@@ -140,8 +163,6 @@ module wcd_commit_table
     logic [2:0]  slice;
     logic        host;
     logic [1:0]  outcome;
-    logic [INDEX_W-1:0] offset;
-    logic        acked;
     logic        reset_clk;
     logic        peer_reset;
 
@@ -182,11 +203,7 @@ module wcd_commit_table
       outcome <= cpl_value;
     end
 
-    // A partner restart marks every entry that its ack does not cover. Acks are cumulative, so
-    // those are the entries more than ack_distance past the head.
-    assign offset = INDEX_W'(i) - head_index;
-    assign acked = acked_here & (offset <= ack_distance[INDEX_W-1:0]);
-
+    // a partner restart marks every entry that its ack does not cover
     wcd_clock_gate u_reset_gate (
       .clk      (clk),
       .enable   (alloc_hit | abort | reset),
@@ -195,7 +212,7 @@ module wcd_commit_table
     );
 
     always_ff @(posedge reset_clk) begin
-      peer_reset <= ~reset & (alloc_hit ? abort : peer_reset | (abort & ~acked));
+      peer_reset <= ~reset & (alloc_hit ? abort : peer_reset | (abort & ~acked_mask[i]));
     end
 
     assign entry_tag[i] = tag;
@@ -366,10 +383,20 @@ module wcd_commit_table
   assign read_op = head_op;
   assign read_done = head_done;
 
+  // slice of the entry at the ack walk, by row and column like the head's read
+  assign walk_row = ROWS'(1) << walk_index[INDEX_W-1:3];
+  assign walk_column = 8'(1) << walk_index[2:0];
+
   always_comb begin
     walk_slice = 3'h0;
-    for (int i = 0; i < COMMIT_DEPTH; i++) begin
-      walk_slice = walk_slice | ({3{walk_index == INDEX_W'(i)}} & entry_slice[i]);
+    for (int r = 0; r < ROWS; r++) begin
+      logic [2:0] row_slice;
+
+      row_slice = 3'h0;
+      for (int c = 0; c < 8; c++) begin
+        row_slice = row_slice | ({3{walk_column[c]}} & entry_slice[r*8+c]);
+      end
+      walk_slice = walk_slice | ({3{walk_row[r]}} & row_slice);
     end
   end
 

@@ -57,6 +57,9 @@ step almond_wcd_function signoff_step "$out/almond_wcd_function" run signoff/alm
 step formal make formal FORMAL_BUILD=$out/formal
 step formal_mutants make formal-mutants FORMAL_BUILD=$out/formal
 
+# Two copies of the block joined by a link, at both ARM_STAGES settings
+step pair_bench make sim-pair TB_BUILD=$out/tb TB_JOBS=4
+
 # Slice flow through global placement
 step wcd_slice_place make slice-place
 step wcd_slice_floorplan env FLOORPLAN_LEVEL=slice FLOORPLAN_ODB=$slice_placed \

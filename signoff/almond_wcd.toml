@@ -23,12 +23,13 @@ model = ["rtl/macro_models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.v"]
 
-# The maintenance-entry sweep would be a thirteenth run, one more than a bench
-# may hold, so it runs as a bench of its own for the mutants and coverage.
+# The maintenance-entry sweep, the ack-head cases and the walk stalls would be
+# runs past the twelve that a bench may hold, so they run as a bench of their own
+# for the mutants and coverage.
 [[extra_bench]]
 top = "almond_wcd_tb"
 files = ["model/wcd_ref_pkg.sv", "tb/wcd_partner_model.sv", "tb/almond_wcd_tb.sv"]
-plusargs = ["+test=maintenance_entry"]
+plusargs = ["+test=maintenance_entry", "+test=ack_head", "+test=walk_stall"]
 
 [[mode]]
 name = "func"
