@@ -270,6 +270,19 @@ ack_head           Six cases, each from a bring-up of its own. In
                    acknowledges the first 24 records, drops the other 16 and
                    restarts from a core reset. The first 24 responses must keep
                    their own status and the other 16 answer peer reset.
+walk_stall         About 450 ways in each directory, then three partner core
+                   resets. In each, one record of the design's walk reaches the
+                   partner with a bad CRC: the 40th restore record, answered by
+                   the partner's resend request, the 60th restore record with
+                   every resend request dropped and ``ACK_TIMEOUT`` at 600, and
+                   the 40th resync record. The design must be in service within
+                   40,000 cycles, and both directories must match the models.
+                   Then the design's directory grows to about 1,330 ways, the
+                   partner empties its own and leaves maintenance without BIST,
+                   and it streams updates on 256 keys of slice 7 from the moment
+                   its resync is done, right behind its end marker. The design
+                   must be in service within 30,000 cycles, and take 500 or more
+                   partner records in the 2,000 cycles after.
 =================  =================================================================
 
 Figures
@@ -370,8 +383,54 @@ case with ``host_rsp_ready`` high takes 216 cycles. A resend request must be
 answered within 40 cycles of entering ``peer_rx``. The control case answers in
 22 cycles, whereas a replay that stepped over the 58 acknowledged entries at
 two cycles each would need 116, more than the resend interval of 100. The
-sign-off bench already holds twelve runs, so ``ack_head`` runs from ``make
-sim`` only.
+sign-off bench already holds twelve runs, so ``ack_head`` and ``walk_stall``
+run in the extra bench with ``maintenance_entry``.
+
+Two joined copies
+-----------------
+
+``tb/almond_wcd_pair_tb.sv`` joins two instances of ``almond_wcd``, A and B,
+through a link of 6 cycles each way whose back-pressure drives
+``peer_tx_ready``, and an injector that inverts one CRC bit of a chosen flit.
+Each side has a host driver and response checker, register access, core reset
+and maintenance through ``CONTROL``. The directories are read from the banks
+once every slice is drained, and each local directory must equal what its host
+was answered, each mirror the other side's local directory. A modify of every
+expected entry with itself must then answer updated. The bench imports only
+the flit types, CRC and directory class of the reference model, so it holds no
+copy of the restore rules. ``make sim-pair`` builds it for ``ARM_STAGES`` 0 and
+1 and runs each of the seven runs on both. CI runs it too. It is not part of
+sign-off, whose bench holds the design once.
+
+=====================  ==========================================================
+Run                    What it does and checks
+=====================  ==========================================================
+``replay_restore``     A and B hold 150 ways each, ``ACK_TIMEOUT`` 600. B leaves
+                       maintenance without BIST twice, and the second time A's
+                       40th restore record is corrupted. Both sides must be in
+                       service within twice the clean walk plus twice
+                       ``ACK_TIMEOUT`` plus 2,000 cycles, with a replay seen.
+``replay_timeout``     The same with every resend request from B corrupted, so
+                       only the timeout recovers, and ``TIMEOUTS`` must not be 0.
+``replay_resync``      A's 40th resync record is corrupted.
+``replay_end``         A's restore end marker is corrupted.
+``restore_survivor``   B holds 250 ways and A 40. B leaves maintenance without
+                       BIST, and B's core is reset once B has sent 8 resync
+                       records. B's directory must again hold all 250 ways.
+``restore_twice``      A holds 313 ways and B 20. A's core is reset, and again
+                       once A has sent 8 resync records. A's directory must
+                       again hold all 313 ways.
+``resync_stream``      A holds 1,500 ways and B 16. While A's host offers slice-7
+                       commands, B leaves maintenance and streams updates on 512
+                       slice-7 keys once back in service. A must be in service
+                       within twice its clean walk plus 2,000 cycles, and B must
+                       still send 500 updates in the next 2,000 cycles.
+=====================  ==========================================================
+
+On commit 93dbe8c the first six runs fail at both settings (no replay at all,
+and 240 of 250 and 303 of 313 ways lost). ``resync_stream`` passes there too,
+because B's stream starts after A's walk has already rewound its slices, so it
+does not reach the starved rewind. The ``walk_stall`` run's last case does.
 
 Murphi cases
 ------------
