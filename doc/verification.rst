@@ -251,7 +251,7 @@ murphi             The link model's counterexamples, one after the other, as far
                    cases' nearest pattern on slice 0, a partner restart that walks
                    both of its windows, and replays that reach records still
                    queued in a slice's update FIFO.
-ack_head           Six cases, each from a bring-up of its own. In
+ack_head           Seven cases, each from a bring-up of its own. In
                    ``ack_head_timeout``, with ``ACK_TIMEOUT`` at 200, 60 commands
                    are acknowledged while ``host_rsp_ready`` stays low, and the
                    partner drops the 10 records that follow. The host then takes
@@ -269,7 +269,12 @@ ack_head           Six cases, each from a bring-up of its own. In
                    own status. In ``restart_acked_24_of_40`` the partner
                    acknowledges the first 24 records, drops the other 16 and
                    restarts from a core reset. The first 24 responses must keep
-                   their own status and the other 16 answer peer reset.
+                   their own status and the other 16 answer peer reset. In
+                   ``restart_acked_0_of_128`` the partner drops all 128 records
+                   of a full commit table, so every entry must be marked and
+                   every response answer peer reset. The host takes the
+                   responses before the design is back in service, because
+                   its restore needs free entries.
 walk_stall         About 450 ways in each directory, then three partner core
                    resets. In each, one record of the design's walk reaches the
                    partner with a bad CRC: the 40th restore record, answered by
