@@ -286,3 +286,15 @@ in :doc:`releases`.
        threads
      - 990 hold cells, 2,041 clock cells (design figures)
      - 5,741.1 um2 of cells (sign-off)
+   * - :doc:`almond_wcd_build_4bcb7c5`
+     - 4bcb7c5 (repaired RTL; both levels from an empty build folder)
+     - slice: sign-off SIGNOFF PASS (29 passed), own checks pass; top: routed,
+       ECO round 1 left -3.9 ps at SS, round 2 stopped in its route; top
+       sign-off not run
+     - slice +80.0 (sign-off); top -3.9 after ECO round 1 (ECO report)
+     - 0
+     - slice +11.6 at FF (sign-off); top +2.05 at FF after ECO round 1
+     - top 0
+     - slice 0 (sign-off drc pass); top route 0 markers, 88.1 min
+     - top 32,305 synthesized cells of its own logic (flow report)
+     - slice 4,430.9 um2 of cells (sign-off)

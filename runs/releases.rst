@@ -170,3 +170,9 @@ read by the clock report, and the top's own power is ``power_mw`` (274.02)
 less eight slices of 32.24 mW.
 The dd27b4e column is read the same way (``power_mw`` 274.03 less eight slices
 of 32.242 mW); its hold at FF is the shift mode's (+2.51 ps in func).
+
+After the dd27b4e build, commits dfeea23, cbfddb6 and 11bb7fb repaired five
+faults of the top's RTL, so neither release 1.0 nor the release 1.1 working
+builds hold the design as it now stands. Release 1.1's clock job is deferred.
+The first build of the repaired RTL is described in
+:doc:`almond_wcd_build_4bcb7c5`; its slice is signed off and its top is not.

@@ -11,47 +11,58 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 
 ![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco.png)
 
-**Status.** Release 1.0 (commit 4acdb43) is signed off at both levels, and
-its top again at commit f408138 after the M9 strap trim. Release 1.1 (a
-common clock trunk and scan order by clock leaf at the top) is not signed
-off: its slice has SIGNOFF PASS on the working build of commit dd27b4e, and
-that build's top reads SIGNOFF FAIL on one item, clock-pin slew (68.9 ps
-against 60 ps at TT on one split clock leaf), with IR drop cleared and every
-target of the release's own table met (runs/almond_wcd_build_dd27b4e.rst).
-The fix (commit a79373a) is not yet built. The table below gives release 1.0's
-signed-off figures; release 1.1's are in the next table.
+**Status.** Commits dfeea23, cbfddb6 and 11bb7fb repaired five faults of the
+top's RTL and added their tests: a replay during a restore or resync walk
+hung the transmit side, the restore walk gave up the only copy of a directory
+that a second restart then lost, a partner's update stream starved the resync
+walk, the ack timeout and the replay started at the oldest unreleased entry
+instead of the oldest unacknowledged record, and a partner restart answered
+peer reset also for acknowledged commands. The slice's RTL is unchanged. No
+signed-off top holds the repaired RTL yet. On the build of commit 4bcb7c5
+(the RTL of cbfddb6), made from committed files on a new machine, the slice
+has SIGNOFF PASS (29 passed). That build's top is routed with no DRC
+marker, and its ECO's first round left -3.9 ps of setup at SS on 14 peer-port
+registers; the second round was stopped in its route when the session ended,
+so the top has no sign-off yet (runs/almond_wcd_build_4bcb7c5.rst). Release 1.0 (commit 4acdb43, its top
+again at f408138) and the release 1.1 working build of dd27b4e hold the RTL
+before the repairs. Their figures below are the last signed-off top, and the
+release 1.1 clock job is deferred.
 
 ## Targets and results
 
+The slice's figures are from its sign-off on the 4bcb7c5 build. The top's are
+release 1.0's, laid out from the RTL before the repairs.
+
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
-| Core clock 850 MHz at SS, setup | slice +77.6 ps; top +8.8 ps | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
-| Hold at every corner | slice +11.9 ps; top +5.8 ps (SS), +6.4 ps (TT), +1.1 ps (FF) | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
-| Modes func and shift, all corners | slice 36 of 36 slack items; top 30 of 30 | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
-| Management clock, asynchronous crossings | `crossings` passes on both levels | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
-| Port budgets 470 / 590 ps, 5 ns | `sdc` and `constrained` pass on both levels | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
-| Port register skew, 5% of the period (58.8 ps) | both levels pass at every corner; top `core_clk` port registers -21.3 to +43.9 ps from the mean at SS | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off and own design figures, e6d346f | met |
-| Slew 320 ps, clock-pin slew 60 ps at TT | `electrical` passes on both levels | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
+| Core clock 850 MHz at SS, setup | slice +80.0 ps; top +8.8 ps | wcd_slice sign-off, 4bcb7c5; almond_wcd_eco sign-off, e6d346f | met |
+| Hold at every corner | slice +11.6 ps; top +5.8 ps (SS), +6.4 ps (TT), +1.1 ps (FF) | wcd_slice sign-off, 4bcb7c5; almond_wcd_eco sign-off, e6d346f | met |
+| Modes func and shift, all corners | slice 36 of 36 slack items; top 30 of 30 | wcd_slice sign-off, 4bcb7c5; almond_wcd_eco sign-off, e6d346f | met |
+| Management clock, asynchronous crossings | `crossings` passes on both levels | wcd_slice sign-off, 4bcb7c5; almond_wcd_eco sign-off, e6d346f | met |
+| Port budgets 470 / 590 ps, 5 ns | `sdc` and `constrained` pass on both levels | wcd_slice sign-off, 4bcb7c5; almond_wcd_eco sign-off, e6d346f | met |
+| Port register skew, 5% of the period (58.8 ps) | both levels pass at every corner; top `core_clk` port registers -21.3 to +43.9 ps from the mean at SS | wcd_slice sign-off, 4bcb7c5; almond_wcd_eco sign-off and own design figures, e6d346f | met |
+| Slew 320 ps, clock-pin slew 60 ps at TT | `electrical` passes on both levels | wcd_slice sign-off, 4bcb7c5; almond_wcd_eco sign-off, e6d346f | met |
 | SLVT at most 28% of cells | slice 18.0%, top 3.8% | own design figures on the bc1665f slice and the e6d346f top | met |
 | Slice utilization 53% | 53.4% | wcd_slice_signoff_eco, bc1665f | met |
-| Die area at RTL freeze (slice 19,660 um2, top 287,410 um2 bounding box) | 19,656 um2 and 287,403 um2 | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
+| Die area at RTL freeze (slice 19,660 um2, top 287,410 um2 bounding box) | 19,656 um2 and 287,403 um2 | wcd_slice sign-off, 4bcb7c5; almond_wcd_eco sign-off, e6d346f | met |
 | Top channels at most 12 um | 12.00 um widest | own design figures, e6d346f | met |
 | Host to first flit at most 11 cycles | 7 cycles (bench), 7 register stages (netlist) | bench run `latency` and own design figures, e6d346f | met |
 | One host update per cycle | 1000 updates per 1000 cycles | bench run `workload`, almond_wcd_eco sign-off, e6d346f | met |
-| Static IR drop, 3% at 1.25 x peak (0.6% slice, 1.8% top at 1.0 x) | slice 0.40%; top VDD 1.56%, VSS 1.32% | wcd_slice sign-off, 9c836bc; almond_wcd_eco sign-off, e6d346f | met |
+| Static IR drop, 3% at 1.25 x peak (0.6% slice, 1.8% top at 1.0 x) | slice 0.40%; top VDD 1.56%, VSS 1.32% | wcd_slice sign-off, 4bcb7c5; almond_wcd_eco sign-off, e6d346f | met |
 | Slice 23,000 cells (WINDOW_DEPTH 8 to 24) | WINDOW_DEPTH 14: 23,214 synthesized | wcd_slice_signoff_eco, bc1665f | set |
 | Top's own logic 17,000 cells | 28,449 synthesized; 40,368 routed cells: 7,711 delay (hold) cells, 2,414 clock cells, 30,243 logic and repair cells | almond_wcd_eco, e6d346f | over the estimate |
-| Coverage 90% lines and branches | top bench 97.9% lines, 97.3% branches; slice pass | almond_wcd_eco sign-off, e6d346f; wcd_slice sign-off, 9ec07b1 | met |
+| Coverage 90% lines and branches | top bench 97.9% lines, 97.3% branches; slice pass | almond_wcd_eco sign-off, e6d346f; wcd_slice sign-off, 4bcb7c5 | met |
 | Scan shift, BIST, four-state reset on the final netlists | 36 of 36 top chains, 4 of 4 slice chains, BIST 20 of 20 with the planted fault caught, reset 5 of 5 (top) and 6 of 6 (slice) | own checks on the e6d346f top and bc1665f slice netlists | met |
 | Flat timing, both modes, SS and FF | func SS setup +8.8 / hold +13.8 ps; func FF setup +317.1 / hold +1.1 ps; shift SS hold +5.8 ps; shift FF hold +1.4 ps; every boundary net annotated | own check on the e6d346f top and bc1665f slice netlists | met |
-| DRC, LVS | pass on both levels (top: 578 of 2,888 windows drawn; 394,710 markers in 17 rules that stock blocks break too are not judged) | wcd_slice sign-off, 9ec07b1; almond_wcd_eco sign-off, e6d346f | met |
+| DRC, LVS | pass on both levels (top: 578 of 2,888 windows drawn; 394,710 markers in 17 rules that stock blocks break too are not judged) | wcd_slice sign-off, 4bcb7c5; almond_wcd_eco sign-off, e6d346f | met |
 
 The top rebuilt at f408138 repeats the table
 (runs/reports/almond_wcd_signoff_f408138.txt). Of its sign-off's 106 figures
 only the worst IR drop (1.5591% to 1.5593%), the count of unjudged stock DRC
 markers (394,709), the bench's longest run and a run time changed.
 
-Release 1.1 targets, on the working build of commit dd27b4e (not signed off;
+Release 1.1 targets (deferred), on the working build of commit dd27b4e, from
+the RTL before the repairs (not signed off;
 sign-off and design figures of runs/almond_wcd_build_dd27b4e.rst):
 
 | Target of release 1.1 | Release 1.0 | dd27b4e build | State |
@@ -73,6 +84,7 @@ sign-off and design figures of runs/almond_wcd_build_dd27b4e.rst):
 |---|---|---|
 | both (release 1.0) | 4acdb43 | clean checkout: `make signoff` SIGNOFF PASS on the slice (29 passed) and the top (30 passed), own checks 8 of 8, `signoff run --release` PASS on each level |
 | top | f408138 | rebuild after the M9 strap trim (commit 2ab858e) with the release's netlist, placement, signal wiring, SPEF and ECO edits: SIGNOFF PASS, 30 passed, own checks 8 of 8, `make handoff` 29 files with its GDS check 4 of 4 (runs/reports/handoff_f408138.txt) |
+| slice (build of the repaired RTL, not a release) | 4bcb7c5 | `make signoff` from an empty build folder: SIGNOFF PASS, 29 passed; own checks scan, reset and design figures pass |
 | slice (release 1.1 working build, not a release) | dd27b4e | `signoff run --record`: SIGNOFF PASS, 28 passed; own checks scan 4 of 4, reset 6 of 6, design figures 2 of 2 (runs/reports/wcd_slice_signoff_dd27b4e.txt) |
 | slice | 4acdb43 | release 1.0's whole run (up to f408138 only the shared testbench changed for it, and `make ci` passed its bench, coverage and mutants checks) |
 
@@ -81,41 +93,44 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
 
 ## Open
 
-- Release 1.1 is not signed off. On the dd27b4e build the top fails
-  clock-pin slew alone: the ECO's split gave one new buffer 49 of the 56
-  registers of the leaf `clksat_1`. Since commit a79373a the split halves a
-  leaf whose slow registers are more than three quarters of its loads; the
-  next build has to show it.
-- The top's ECO needed two rounds on the dd27b4e build (90.6 min): round 1's
-  long-wire repeaters, spaced on wires estimated from placement, came out of
-  the router over their slew margin. Each round routes over the whole top for
-  38 to 41 minutes at 14 threads, so one release run would take about
-  6 h 10 min. Global-route parasitics would not have warned of it: the
-  router made some repeater nets up to 1.7 times slower than the global
-  route's estimate (runs/almond_wcd_build_dd27b4e.rst). A trial with a 40%
-  margin in round 1 repaired 739 cells instead of 80 and was stopped
-  unfinished in its route; stronger repeaters have not been tried.
-- No clean-checkout `make signoff` has been made since release 1.0, whose
-  run was made in two parts (1f05607, then 4acdb43) and took about 9 hours.
-  The top's final stage and ECO no longer run ORFS's final report (12 minutes
-  each; `flow/almond_wcd/final_write.tcl` writes the same files), and flat
-  timing runs its four sessions side by side (22 to 6 minutes).
-- The tree stage's go lines read NO-GO for this tree (setup +26.1 ps, hold
-  +8.1 ps at FF); it was routed regardless, and the routed builds met setup
-  and hold after their ECOs.
-- Hold at FF is +1.85 ps on the dd27b4e build (+1.1 ps in release 1.0): met,
-  with little margin.
-- The skew step measures port registers from their own mean, while sign-off
-  and the design figures use the mean of all registers on the clock.
-- Mutants 1, 12 and 97 survive sign-off, whose bench cannot see inside the
-  design. `make formal` proves that mutant 1 changes no output of `wcd_resync`,
-  and `make formal-mutants` fails the rules that 12 and 97 break on each.
-- The closing lines of the two tree hooks and of the two ECO scripts still
-  repeat each other, so a change to either reruns both levels.
-- The top's own logic is well over its 17,000-cell estimate, most of it in
+- The top of the repaired RTL is not signed off. `make signoff` on the
+  4bcb7c5 build went through the slice's sign-off and the top's route; its
+  ECO then needs a second round (about 40 minutes of route), and the top's
+  sign-off, own checks and flat timing follow. No layout or hand-off of the
+  repaired design exists yet.
+- A side that left maintenance without BIST empties its stale mirror in its
+  restore walk, before the partner's resync refills it. A core reset of the
+  partner inside that window loses the ways already emptied. Removing only
+  the stale ways after the resync needs a mark per mirror way, which the
+  slice's banks do not hold (specification, Partner restart, restore and
+  resync). The link model's second-failure run therefore restarts only the
+  side that restarted first.
+- The top's own logic grew with the repairs from 28,449 to 32,305 synthesized
+  cells (4bcb7c5 build), well over its 17,000-cell estimate, most of it in
   the commit table.
-- Release 1.0's top GDS has its M9 straps 9 nm past the south and north die
-  edges, cut back since commit 2ab858e.
+- The sign-off bench holds twelve runs, so `ack_head`, `walk_stall` and
+  `maintenance_entry` run in its extra bench, which a release does not count,
+  and the two-copy bench (`make sim-pair`, both `ARM_STAGES` settings) runs
+  only in CI. The bench's runs now take 46 s together, over the 40 s that
+  sign-off advises.
+- The window model (`make model`, unchanged since release 1.0) ran past its
+  300 s limit on this machine while the flow ran beside it; the four link
+  models passed (runs/almond_wcd_build_4bcb7c5.rst).
+- Release 1.1 (a common clock trunk and scan order by clock leaf) is
+  deferred. Its dd27b4e build failed clock-pin slew alone (68.9 ps against
+  60 ps at TT on one split leaf), and the split fix of commit a79373a is in
+  the flow that builds the repaired top.
+- No clean-checkout `make signoff` has been made since release 1.0, whose run
+  took about 9 hours in two parts. The 4bcb7c5 build is the nearest: it ran
+  from an empty build folder on a new machine (stage times in its record).
+- Mutants 1, 13 and 97 survive the top's function checks on cbfddb6, whose
+  bench cannot see inside the design. `make formal` proves that mutant 1
+  changes no output of `wcd_resync`, and `make formal-mutants` fails the
+  rules that 13 (12 before the repairs) and 97 break on each. Mutant 106
+  survived too and is killed by the `ack_head` case added in 11bb7fb.
+- The tree stage's go lines, the skew step's own-mean reference, the
+  duplicated tails of the tree hooks and ECO scripts, and release 1.0's M9
+  overhang stand as before (runs/almond_wcd_build_dd27b4e.rst).
 
 The history of runs and releases is in `runs/index.rst` and
 `runs/releases.rst`.
@@ -133,7 +148,8 @@ its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (the test command that `.ci/run` calls) |
-| `make sim` | every testbench run on the RTL |
+| `make sim` | every testbench run on the RTL, the two-copy bench's too |
+| `make sim-pair` | the two-copy bench alone (two instances joined by a link), at `ARM_STAGES` 0 and 1 |
 | `make model` | the Murphi models of the link protocol and the window pipeline |
 | `make slice-gds`, `make slice-eco` | the slice from RTL to GDS, then its scripted ECO on the routed database |
 | `make slice-abstract SLICE_ABSTRACT_VARIANT=eco` | the slice's LEF and Liberty views, one corner a session |
@@ -146,7 +162,7 @@ its `SIGNOFF PASS` counts as signed off.
 
 Every flow stage is redone only when the content of its inputs changes. `make
 ci` runs, for both levels, `signoff run --only lock,design,bench,coverage,mutants`,
-`make formal` and `make formal-mutants`, the slice flow through placement with
+`make formal` and `make formal-mutants`, `make sim-pair`, the slice flow through placement with
 the floorplan check and its planted fault, the top's synthesis on the placed
 slice, and `signoff run --early` on the placed slice and the synthesized top.
 
