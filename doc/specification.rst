@@ -427,7 +427,7 @@ The outcome is the same for every way the link can come up:
 
 A side that left maintenance without BIST empties its stale mirror before the
 partner's resync has refilled it. If the partner's core is reset in that
-window, the partner's restore lacks the ways already removed. Removing only
+window, the restore that refills the partner lacks the ways already removed. Removing only
 the stale ways after the resync would need a mark on each mirror way, which
 the slice's banks do not have.
 

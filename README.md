@@ -130,7 +130,8 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
   survived too and is killed by the `ack_head` case added in 11bb7fb.
 - The tree stage's go lines, the skew step's own-mean reference, the
   duplicated tails of the tree hooks and ECO scripts, and release 1.0's M9
-  overhang stand as before (runs/almond_wcd_build_dd27b4e.rst).
+  overhang stand as before (runs/almond_wcd_build_dd27b4e.rst). The two
+  benches also repeat their register map and watchdog.
 
 The history of runs and releases is in `runs/index.rst` and
 `runs/releases.rst`.
