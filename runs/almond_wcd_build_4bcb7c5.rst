@@ -121,4 +121,5 @@ the link model passed (``wcd_link`` 4,174,608 states in 206 s,
 ``wcd_link_maintenance`` 3,180,050 in 157 s, ``wcd_link_two_updates``
 12,846,098 in 220 s, ``wcd_link_second_failure`` 7,972,564 in 127 s). ``wcd_window``, which the
 repairs do not touch, was still running at its 300 s limit and failed, as the
-limit demands; its last pass was on release 1.0's machine in 226 s.
+limit demands. Run again alone after the flow had been stopped, it passed
+with 1,663,740 states in 286 s, 14 s inside the limit.

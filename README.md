@@ -114,8 +114,9 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
   only in CI. The bench's runs now take 46 s together, over the 40 s that
   sign-off advises.
 - The window model (`make model`, unchanged since release 1.0) ran past its
-  300 s limit on this machine while the flow ran beside it; the four link
-  models passed (runs/almond_wcd_build_4bcb7c5.rst).
+  300 s limit while the flow ran beside it, and passed in 286 s once the
+  flow had stopped, close to the limit (runs/almond_wcd_build_4bcb7c5.rst).
+  The four link models passed.
 - Release 1.1 (a common clock trunk and scan order by clock leaf) is
   deferred. Its dd27b4e build failed clock-pin slew alone (68.9 ps against
   60 ps at TT on one split leaf), and the split fix of commit a79373a is in
