@@ -797,54 +797,37 @@ module almond_wcd_pair_tb;
     compare_directories({what, ", after the probes"});
   endtask
 
-  // Input A: B leaves maintenance without BIST and its core is reset early in its own resync.
-  task automatic run_restore_survivor();
+  // Restart side s (maintenance without BIST, or a core reset), and reset its core again once it has
+  // sent 8 resync records. By then the other side's restore has sent s's ways, and its mirror must
+  // still hold them to restore s again.
+  task automatic reset_in_resync(int s, int ways, int other_ways, bit maintenance_first);
+    int other = 1 - s;
     int resync;
+    string name = side_name(s);
     bring_up(test_name);
-    fill(B, 250, 8'hFF);
-    fill(A, 40, 8'hFF);
+    fill(s, ways, 8'hFF);
+    fill(other, other_ways, 8'hFF);
     drain("fill", 20000);
     compare_directories("after the fill");
 
-    // Reset B once it has sent 8 resync records: A's restore has given up B's 250 ways by then.
-    resync = sides[B].sent[FLIT_RESYNC];
-    maintenance_cycle(B, "B maintenance without BIST");
-    for (int waited = 0; sides[B].sent[FLIT_RESYNC] < resync + 8; waited++) begin
-      @(negedge core_clk);
-      if (waited > WALK_CAP) abort_run($sformatf("B never sent 8 resync records after leaving maintenance (%s; %s)", side_state(A), side_state(B)));
+    resync = sides[s].sent[FLIT_RESYNC];
+    if (maintenance_first) begin
+      maintenance_cycle(s, {name, " maintenance without BIST"});
+    end else begin
+      core_reset_pulse(s);
     end
-    $display("cycle %0d: B's core reset after %0d of B's resync records; A has sent %0d restore records", cycle,
-             sides[B].sent[FLIT_RESYNC] - resync, sides[A].sent[FLIT_RESTORE]);
-    core_reset_pulse(B);
-    wait_service("B after its core reset", WALK_CAP);
-    drain("B after its core reset", 20000);
-    compare_directories("B after its core reset");
-    probe_local(B, "B after its core reset");
-  endtask
-
-  // Input B: A's core is reset, and reset again early in its own resync, after B's restore has refilled it.
-  task automatic run_restore_twice();
-    int resync;
-    bring_up(test_name);
-    fill(A, 313, 8'hFF);
-    fill(B, 20, 8'hFF);
-    drain("fill", 20000);
-    compare_directories("after the fill");
-
-    // Reset A again once it has sent 8 resync records: B's restore has refilled A and emptied B's mirror by then.
-    resync = sides[A].sent[FLIT_RESYNC];
-    core_reset_pulse(A);
-    for (int waited = 0; sides[A].sent[FLIT_RESYNC] < resync + 8; waited++) begin
+    for (int waited = 0; sides[s].sent[FLIT_RESYNC] < resync + 8; waited++) begin
       @(negedge core_clk);
-      if (waited > WALK_CAP) abort_run($sformatf("A never sent 8 resync records after its first core reset (%s; %s)", side_state(A), side_state(B)));
+      if (waited > WALK_CAP) abort_run($sformatf("%s never sent 8 resync records after its first restart (%s; %s)",
+                                                 name, side_state(A), side_state(B)));
     end
-    $display("cycle %0d: A's second core reset after %0d of A's resync records; B has sent %0d restore records", cycle,
-             sides[A].sent[FLIT_RESYNC] - resync, sides[B].sent[FLIT_RESTORE]);
-    core_reset_pulse(A);
-    wait_service("A after its second core reset", WALK_CAP);
-    drain("A after its second core reset", 20000);
-    compare_directories("A after its second core reset");
-    probe_local(A, "A after its second core reset");
+    $display("cycle %0d: %s's second restart, a core reset, after %0d of its resync records; %s has sent %0d restore records",
+             cycle, name, sides[s].sent[FLIT_RESYNC] - resync, side_name(other), sides[other].sent[FLIT_RESTORE]);
+    core_reset_pulse(s);
+    wait_service({name, " after its second restart"}, WALK_CAP);
+    drain({name, " after its second restart"}, 20000);
+    compare_directories({name, " after its second restart"});
+    probe_local(s, {name, " after its second restart"});
   endtask
 
   // A's resync walks its local directory while B's host streams updates into slice 7 of A's mirror.
@@ -926,8 +909,8 @@ module almond_wcd_pair_tb;
       "replay_timeout": run_replay(FLIT_RESTORE, 1);
       "replay_resync": run_replay(FLIT_RESYNC, 0);
       "replay_end": run_replay(FLIT_END, 0);
-      "restore_survivor": run_restore_survivor();
-      "restore_twice": run_restore_twice();
+      "restore_survivor": reset_in_resync(B, 250, 40, 1);
+      "restore_twice": reset_in_resync(A, 313, 20, 0);
       "resync_stream": run_resync_stream();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
