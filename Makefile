@@ -22,4 +22,5 @@ help:
 	@echo "make slice-place, top-place, ...   flow stages of each level"
 	@echo "make signoff    both levels from RTL to GDS, sign-off and the project's own checks"
 	@echo "make signoff RELEASE=1   the same, with both levels judged against the release bars"
+	@echo "make signoff RECORD=1    the same, writing each level's main figures into runs/signoff.csv"
 	@echo "make handoff    hand-off views of both levels in build/handoff"

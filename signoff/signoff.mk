@@ -13,10 +13,13 @@ check-floorplan:
 # Every flow stage reruns only when the content of its inputs changed. Both
 # sign-off runs and the own checks run even when one before them fails, and
 # the target fails when any of them did. With RELEASE=1 both levels are judged
-# against the release bars (signoff run --release).
+# against the release bars (signoff run --release). With RECORD=1 each level's
+# main figures are written into runs/signoff.csv (signoff run --record), which
+# a change of the design's figures by more than the record check's margin needs.
 SIGNOFF_LOGS = build/signoff/logs
 SIGNOFF_TIMES = $(SIGNOFF_LOGS)/stage_times.tsv
 SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 
 # Steps side by side
 # A sub-make runs up to four steps at once. The flow stages pin their thread
@@ -25,8 +28,9 @@ SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 #   slice stages                     alone, 8 (route and ECO 14)
 #   slice views, top up to its tree  8, beside the slice's sign-off (4) and its
 #                                    two simulations (1 each)
-#   top route, final and ECO         14 (final 8), beside at most the slice's
-#                                    design figures (1)
+#   top route, final and ECO         14 (final 8), beside the slice's sign-off
+#                                    (4) for the last quarter hour of that run,
+#                                    and the slice's own checks (1 each)
 #   top sign-off                     12, beside the top's three simulations
 #                                    (its DRC windows, one thread each, were
 #                                    its last 35 minutes alone at 11)
@@ -55,7 +59,7 @@ endef
 
 # Judge a level with the signoff command. The target succeeds whatever the
 # verdict, so that the steps after it still run.
-signoff_command = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_RELEASE) --out build/signoff/$(1)
+signoff_command = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out build/signoff/$(1)
 define signoff_level
 	@echo "signoff: $(1) started on $(2) threads, log $(SIGNOFF_LOGS)/$(1).log"
 	@$(call timed,signoff-$(1),$(call signoff_command,$(1),$(2)) > $(SIGNOFF_LOGS)/$(1).log 2>&1); \
@@ -76,9 +80,10 @@ signoff-slice-views: signoff-slice-flow
 signoff-top-placed: signoff-slice-views
 	$(call flow_stages,top,synth floorplan place cts)
 
-# The top's routing and ECO take 14 threads, so they wait for the slice's sign-off
-# run and simulations
-signoff-top-flow: signoff-top-placed signoff-wcd_slice $(OWN_CHECKS_SLICE:%=signoff-check-%)
+# The top's routing starts once the top is placed. The slice's sign-off, started
+# with the slice's views, is then in its last quarter hour, so the two share
+# the cores briefly rather than the route waiting on the critical path.
+signoff-top-flow: signoff-top-placed
 	$(call flow_stages,top,route final eco)
 
 # The slice's sign-off reads none of the views, so it starts beside them

@@ -159,6 +159,7 @@ its `SIGNOFF PASS` counts as signed off.
 | `make formal`, `make formal-mutants` | SymbiYosys proofs of rules inside the design, and the same properties failing on sign-off's surviving mutants |
 | `make signoff` | both levels to GDS, both sign-off runs and the project's own checks, independent steps side by side; stage times in `build/signoff/logs/stage_times.tsv` |
 | `make signoff RELEASE=1` | the same, with both levels judged against the release bars (`signoff run --release`) |
+| `make signoff RECORD=1` | the same, writing each level's main figures into `runs/signoff.csv` (`signoff run --record`), as a change of the design's figures needs |
 | `make own-checks` | the project's own checks on the final netlists and layout |
 | `signoff run signoff/wcd_slice.toml`, `signoff run signoff/almond_wcd.toml` | sign-off of each level |
 
