@@ -114,11 +114,16 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
 reason = "no writable register is wider than 16 bits"
 
 # Yosys maps the replay's eight 6-bit tail counters as a memory and packs them
-# into four 12-bit words, so the netlist names them by word and bit. What they
-# feed is compared over the random runs.
+# into four 12-bit words, and its eight 6-bit counts of passed records into two
+# 24-bit words, so the netlist names them by word and bit. What they feed is
+# compared over the random runs.
 [[retimed]]
 registers = ["u_replay.tail"]
 reason = "synthesis packs the eight 6-bit tail counters into four 12-bit words, renaming them"
+
+[[retimed]]
+registers = ["u_replay.passed"]
+reason = "synthesis packs the eight 6-bit counts of passed records into two 24-bit words, renaming them"
 
 # Scan ports in functional mode: scan_en is held at 0, so the inputs only
 # reach the scan inputs of the flops, and nothing samples the outputs, which
