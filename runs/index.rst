@@ -298,3 +298,16 @@ in :doc:`releases`.
      - slice 0 (sign-off drc pass); top route 0 markers, 88.1 min
      - top 32,305 synthesized cells of its own logic (flow report)
      - slice 4,430.9 um2 of cells (sign-off)
+   * - :doc:`almond_wcd_build_9c7b47a`
+     - 9c7b47a (repaired RTL; both levels from an empty build folder), sign-off
+       configuration 0bb3402
+     - both levels signed off: SIGNOFF PASS wcd_slice (28 passed), SIGNOFF PASS
+       almond_wcd (29 passed); own checks 7 of 8 (top cell area over release
+       1.1's 5,950 um2)
+     - slice +80.0, top +10.2 (sign-off)
+     - 0
+     - slice +11.6, top +2.0 at FF (sign-off)
+     - top 0
+     - 0 on both levels (sign-off drc)
+     - top 32,305 synthesized cells of its own logic, 37,236 placed
+     - top 6,254.1 um2 of cells, 56.9% (sign-off)

@@ -1077,6 +1077,11 @@ if {[file exists $power_table]} {
     set all [expr {$all + [lindex $figures 0]}]
   }
   say [format "  %-34s %8.3f" "clock cells" [expr {$all * 1e3}]]
+} else {
+  # Without sign-off's power table the report says so rather than leave the
+  # section out
+  say ""
+  say "== Clock cell power: not read, $power_table is missing (run sign-off's power check first)"
 }
 
 close $report

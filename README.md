@@ -17,16 +17,15 @@ hung the transmit side, the restore walk gave up the only copy of a directory
 that a second restart then lost, a partner's update stream starved the resync
 walk, the ack timeout and the replay started at the oldest unreleased entry
 instead of the oldest unacknowledged record, and a partner restart answered
-peer reset also for acknowledged commands. The slice's RTL is unchanged. No
-signed-off top holds the repaired RTL yet. On the build of commit 4bcb7c5
-(the RTL of cbfddb6), made from committed files on a new machine, the slice
-has SIGNOFF PASS (29 passed). That build's top is routed with no DRC
-marker, and its ECO's first round left -3.9 ps of setup at SS on 14 peer-port
-registers; the second round was stopped in its route when the session ended,
-so the top has no sign-off yet (runs/almond_wcd_build_4bcb7c5.rst). Release 1.0 (commit 4acdb43, its top
-again at f408138) and the release 1.1 working build of dd27b4e hold the RTL
-before the repairs. Their figures below are the last signed-off top, and the
-release 1.1 clock job is deferred.
+peer reset also for acknowledged commands. The slice's RTL is unchanged. The
+repaired design is laid out and signed off on both levels: `make signoff
+RECORD=1` at commit 9c7b47a, from an empty build folder, built both levels in
+3 h 59 min; the slice gave SIGNOFF PASS (28 passed, record written), and the
+top, after its sign-off configuration listed the replay's packed counts under
+`[[retimed]]` (commit 0bb3402), SIGNOFF PASS (29 passed, record written)
+(runs/almond_wcd_build_9c7b47a.rst). Own checks: 7 of 8 pass; the top's
+design figures fail on cell area against release 1.1's bar. `make handoff`
+and `signoff run --release` were not run on this build.
 
 ## Targets and results
 
@@ -93,11 +92,12 @@ release (runs/releases.rst). Open items also stand in `signoff/pending`.
 
 ## Open
 
-- The top of the repaired RTL is not signed off. `make signoff` on the
-  4bcb7c5 build went through the slice's sign-off and the top's route; its
-  ECO then needs a second round (about 40 minutes of route), and the top's
-  sign-off, own checks and flat timing follow. No layout or hand-off of the
-  repaired design exists yet.
+- The top's design figures fail cell area: 6,254.1 um2 against release
+  1.1's 5,950 um2, a bar set before the repairs added 3,856 cells of logic
+  (runs/almond_wcd_build_9c7b47a.rst). The Targets table below and the
+  integration notes still give release 1.0's top figures; the 9c7b47a
+  build's are in its record. `make handoff` and `signoff run --release` have
+  not been run on the repaired design.
 - A side that left maintenance without BIST empties its stale mirror in its
   restore walk, before the partner's resync refills it. A core reset of the
   partner inside that window loses the ways already emptied. Removing only
