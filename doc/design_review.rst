@@ -34,8 +34,9 @@ First review
      - serious
      - Each side resyncs every valid local way as an insert record before
        host commands resume. Queued mirror records are applied before the
-       walks start. The mirror clear of the first fix was later replaced by
-       the restore walk, which empties the mirror as it sends it back.
+       walks start. The mirror clear of the first fix was later removed. A
+       restarted side's mirror is either empty or kept whole, and the partner
+       replays the records that it dropped.
      - restart (the partner model's mirror against the local directory after
        resync), ``wcd_link``
    * - New records ranked above link start, and resend requests had no slot.
@@ -176,10 +177,8 @@ Found while writing the specification
        The same happens with the roles swapped.
      - serious
      - Every side runs restore and then resync after each entry to UP. The
-       restore walk empties the side's own mirror (a mirror invalidate of
-       each way sent), the resync starts only after the partner's restore
-       end marker, and restore records are applied only by a side whose
-       directory was lost.
+       resync starts only after the partner's restore end marker, and
+       restore records are applied only by a side whose directory was lost.
      - restart (a core reset while the partner is in maintenance), ``wcd_link``
        with two restart events
    * - A leaves maintenance without BIST, so its mirror still holds B's
@@ -189,9 +188,10 @@ Found while writing the specification
        beside the stale X in A's mirror and drops K2 as full. A's mirror no
        longer equals B's directory.
      - serious
-     - The fix of the case above covers it. B's directory survived, so B
-       drops A's stale restore records, and A's mirror is emptied by its own
-       restore walk before B's resync refills it.
+     - A's link start carries the kept bit, so B keeps the commands
+       outstanding instead of answering them peer reset, and replays them
+       into A's mirror in order. B's directory survived, so B drops A's
+       stale restore records.
      - restart (maintenance without BIST, three updates on one bucket of the
        partner), ``wcd_link`` with three keys in one bucket
    * - A's core is reset shortly after the link came up, while one of B's link
@@ -264,6 +264,16 @@ Found in the models and the first implementation
      - trial placement of wcd_slice, floorplan check, run records "wcd_slice
        routed at 112 x 169.02 um" and "wcd_slice sign-off run after the
        ECO"
+   * - A side that left maintenance without BIST emptied each mirror way
+       that its restore walk sent. A core reset of the partner before the
+       partner's resync had refilled the mirror lost every acknowledged way
+       already sent (169 of 253 in one bench run).
+     - serious
+     - A link start carries a kept bit. The partner keeps its outstanding
+       records and replays them instead of answering peer reset, and no
+       restore walk empties its mirror. An end marker sent before the last
+       link start is not taken as the partner's.
+     - ``wcd_link_second_failure`` (either side), restore_partner_reset
    * - ``peer_tx_ready`` arrived at the west edge with its 590 ps spent and
        then stalled 144 flit flops 290 um away in region C (-46 ps).
      - serious

@@ -326,11 +326,16 @@ Resend request received during a replay    The replay restarts from the oldest
 Ack timeout during a replay                No timeout. The wait is held while
                                            a replay runs and starts when it
                                            ends.
-Link start with seen 0 while UP            Partner restart. Every command
-                                           whose record the partner has not
+Link start with seen 0 and kept 0 while    Partner restart. Every command
+UP                                         whose record the partner has not
                                            acknowledged is answered peer
                                            reset, and the others keep their
                                            status. Responses stay in order.
+Link start with seen 0 and kept 1 while    Partner restart with its state
+UP                                         kept. Commands stay outstanding,
+                                           their records are replayed once
+                                           the link is up, and they are
+                                           answered with their real status.
 Link start with seen 1 while UP            Ignored.
 Restore records against host commands      They never meet, because host
                                            commands wait for the partner's end

@@ -26,24 +26,28 @@ The link model is run four times from the same file. ``wcd_link`` takes one
 core reset, ``wcd_link_maintenance`` takes one maintenance with or without BIST
 in its place, and ``wcd_link_two_updates`` takes either, with two host updates
 a side, no flit loss and no liveness property. ``wcd_link_second_failure``
-takes two restarts of the same side, each a core reset or a maintenance with or
-without BIST, so that the second can hit the restore or resync of the first. It
-has one host update a side, no flit loss and no liveness property. The model
-with all of that in one run does not finish within the limit.
+takes two restarts, each a core reset or a maintenance with or without BIST, of
+either side in any order, so that the second can hit any step of the restore or
+resync of the first. It has one host update, on A only, no flit loss and no
+liveness property. Because the model is the same for both sides, A's update
+with restarts of either side in either order covers the side that holds the
+update and the side that does not. The model with all of that in one run does
+not finish within the limit.
 
 ============================  =============  ===============  ======  ==============
 Run                           States         Rules fired      Time    Verdict
 ============================  =============  ===============  ======  ==============
-``wcd_link``                  4,174,608      17,394,044       118 s   No error found
-``wcd_link_maintenance``      3,180,050      13,245,474       92 s    No error found
-``wcd_link_two_updates``      12,846,098     54,198,371       113 s   No error found
-``wcd_link_second_failure``   7,972,564      33,819,147       146 s   No error found
-``wcd_window``                1,663,740      22,572,610       226 s   No error found
+``wcd_link``                  4,198,134      17,480,242       142 s   No error found
+``wcd_link_maintenance``      5,077,274      22,003,346       181 s   No error found
+``wcd_link_two_updates``      19,399,742     82,782,911       214 s   No error found
+``wcd_link_second_failure``   16,248,311     68,210,195       160 s   No error found
+``wcd_window``                1,663,740      22,572,610       252 s   No error found
 ============================  =============  ===============  ======  ==============
 
-The times are from one run on 2 threads on a shared machine, and they grow
-with its load. The window model is closest to the limit, so a change that
-grows it must come with a cut.
+The figures are from one run of each model on 2 threads, two models at a
+time, on a shared machine, and the times grow with its load. The window model
+and ``wcd_link_two_updates`` are closest to the limit, so a change that grows
+them must come with a cut.
 
 Link model
 ==========
@@ -52,9 +56,10 @@ Contents
 --------
 
 Each of the two controllers, A and B, is one record in the state. It holds the
-link state (DOWN, SEEN, UP or maintenance), the commit table, the slice log,
-the receive side (expected sequence, open gap, pending resend request and
-pending ack) and its local and mirror directories. Each direction of the link
+link state (DOWN, SEEN, UP or maintenance), the kept flag, the commit table,
+the slice log, the receive side (expected sequence, sequence of the last link
+start taken, open gap, pending resend request and pending ack) and its local
+and mirror directories. Each direction of the link
 is a FIFO channel. One rule firing is one event: a transmit, a receive, a lost
 flit, a host update, a restore or resync step, a log write, a completion, a
 timer, a core reset or a maintenance step.
@@ -68,14 +73,15 @@ log                    2 slots, one slice   64 slots in each of 8 slices
 directory              one bucket, 2 ways   8 x 512 buckets, 2 ways, each side
 keys, entry values     1 key, 1 value       46-bit key, slot and state
 host updates           1 a side (2 in the   one a cycle
-                       second run)
+                       third run, 1 on A
+                       in the fourth)
 channel                2 flits each way     link pipeline
-lost flits             1 (0 in the second   any flit with a bad CRC
-                       run)
+lost flits             1 (0 in the third    any flit with a bad CRC
+                       and fourth runs)
 restarts               1 core reset, or 1   any number
                        maintenance with or
                        without BIST (2 of
-                       one side in the
+                       either side in the
                        fourth run)
 =====================  ===================  =====================================
 
@@ -135,13 +141,22 @@ What the link model leaves out
   are acknowledged while it runs. The design may send them again, which the
   receiver drops as duplicates.
 * CRC errors are lost flits. The slice hash, the eight slices, malformed
-  commands, modify, the full status, restarts of both sides, and a restart of
-  both sides at once are not modelled. A core reset is taken only while the
-  side is up.
-* A second restart hits only the side that restarted first. A core reset of
-  the other side while this side's stale mirror is being emptied and refilled
-  loses the ways already emptied, as the specification states under Partner
-  restart, restore and resync.
+  commands, modify and the full status are not modelled. A core reset is taken
+  only while the side is up.
+* The design enters maintenance whenever its commit table is empty, also in
+  the middle of a restore or resync walk. The model takes such an entry only
+  as the second restart of the fourth run. The first restart enters
+  maintenance only in service.
+* The fourth run takes no core reset or BIST of a side while the partner's
+  mirror is still empty from the partner's own core reset or BIST, that is
+  before the partner has accepted this side's resync. Both copies of this
+  side's directory are then gone, and no protocol can restore them.
+* The fourth run has no host update on B, so it never has updates of both
+  sides outstanding across the two restarts. The third run covers updates of
+  both sides with one restart.
+* The sequence number is modulo 4. An old restore end marker sent again lies
+  at most two records before the last link start taken, and the partner's new
+  one at most one record after it, so modulo 4 keeps them apart.
 * ``peer_rx_ready`` is modelled only as the channel capacity, and a side in
   core reset leaves it at once, because the partner may wait as long as it
   likes meanwhile.
@@ -192,37 +207,46 @@ restarted side's mirror while that side was still walking the mirror for its
 own restore. The restarted side sent the survivor's entries back as restore
 records, which the survivor applied to its own local directory. The fix is
 that a side starts its resync only after it has accepted the partner's restore
-end marker, and that the restarted side's restore walk empties each mirror way
-as it sends it.
+end marker, and that a side whose directory survived drops restore records.
 
 Mirror kept through maintenance
 -------------------------------
 
 Case ``murphi_maintenance_stale_mirror.txt``. B enters maintenance while its
 mirror holds key 0 and A's invalidate of key 0 is still on the link, so the
-invalidate is dropped. B leaves maintenance without BIST and keeps its
-directories. Its restore walk sends the stale key 0 back to A, and if A
-applied it, A would hold a key that its host had removed. Two rules are needed
-together: a side whose directory survived drops restore records, and the
-restore walk of a side that restarted removes every mirror way that it sends.
-Without the second rule, B's mirror keeps key 0 after the resync, and at
-quiescence it differs from A's empty local directory (found within 7,643,097
-states in the two-update run).
+invalidate is dropped. B leaves maintenance without BIST, keeps its
+directories and sends its link start with the kept bit set. A keeps its
+invalidate outstanding instead of answering it peer reset, and B keeps its
+expected sequence. B's restore walk sends the stale key 0 back to A, which
+drops it because its directory survived. A's replay then sends the invalidate
+again with its own sequence, so B's mirror matches A's local directory after
+the resync. If A answered the invalidate peer reset, B's mirror would keep
+key 0 and differ from A's empty local directory at quiescence.
 
 Second restart inside the restore
 ---------------------------------
 
-Case ``murphi_second_restart_restore.txt``. When every restore walk emptied
-each mirror way that it sent, the survivor gave up its copy before the
-restarted side's resync had rebuilt it. A inserts key 0, which B mirrors and
-acknowledges. A's core is reset, and B's restore sends key 0 and removes it
-from B's mirror. A's core is reset again before its resync has sent key 0
-back, so B's next restore holds only its end marker, and A's directory is
-never restored (found within 1,411,843 states in a copy of the fourth run in
-which every restore walk empties its mirror). The fix is that only a side
-that restarted, whose mirror may be stale, empties it. A side whose partner
-restarted keeps its mirror, and the partner's resync rewrites each way with
-the same entry.
+Case ``murphi_second_restart_restore.txt``. A inserts key 0, which B mirrors
+and acknowledges. A's core is reset, and B's restore sends key 0. A's core is
+reset again before its resync has sent key 0 back, so B's next restore must
+send key 0 again. This holds because no restore walk removes anything from its
+own mirror. A walk that emptied each way as it sent it would leave B's second
+restore with only its end marker, and A's directory would never be restored.
+
+Partner reset after maintenance
+-------------------------------
+
+Case ``murphi_partner_reset_after_maintenance.txt``. B inserts key 0 while its
+restore end marker is still outstanding. A accepts the end marker, finishes its
+resync and enters maintenance, so it drops B's insert. A leaves maintenance
+without BIST, and B takes A's link start while up. B's core is then reset
+before A's mirror holds key 0, and B's restore comes from that mirror. The
+partner restart with the kept bit set therefore keeps B's insert outstanding,
+and B's host gets no response for it before A has accepted it. If B answered
+the insert peer reset, its host would have been told that key 0 was stored,
+and the restored directory would not hold it. A copy of the fourth run in
+which every link start carries the kept bit clear fails the check after the
+restore within 1,633,664 states.
 
 Second review's cases
 ---------------------
@@ -258,5 +282,13 @@ Decisions made in the model
 * A side in SEEN that goes up on a link start with the seen bit set keeps the
   expected sequence that it took from the partner's link start with the seen
   bit clear.
-* Leaving maintenance does not restart the numbering, and the partner takes
-  the expected sequence from the new link start.
+* Leaving maintenance does not restart the numbering. After a restart with
+  the kept bit set, both sides keep their expected sequences.
+* A link start carries the next sequence to be dispatched, not the first
+  record not yet sent. A side that goes to SEEN on a link start with the kept
+  bit set may still hold a dispatched end marker that was never sent. That
+  marker then lies before the sequence that the partner takes as its start,
+  and the partner does not count it as the end of the new restore.
+* The start sequence for the end marker check is recorded at every link start
+  taken: with the seen bit clear in DOWN, SEEN or UP, and with the seen bit set
+  in DOWN.

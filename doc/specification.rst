@@ -116,7 +116,8 @@ Code    Status        Meaning
 4       full          insert of a new key into a bucket with both ways taken,
                       nothing stored
 5       malformed     command rejected by the check, directory unchanged
-6       peer reset    the partner restarted before it acknowledged the update
+6       peer reset    the partner lost its state in a restart before it
+                      acknowledged the update
 ======  ============  ===========================================================
 
 Peer flit
@@ -126,7 +127,8 @@ Peer flit
 Field          Bits        Notes
 =============  ==========  =================================================
 kind           [143:142]   0 idle, 1 record, 2 resend request, 3 link start
-op             [141:140]   record op, or the seen bit in op[0] of a link start
+op             [141:140]   record op, or the seen bit in op[0] and the kept
+                           bit in op[1] of a link start
 sequence       [139:108]   32-bit sequence number
 entry          [107:44]
 ack            [43:32]     low 12 bits of the highest partner sequence
@@ -140,7 +142,8 @@ Kind               op       sequence                  entry      ack
 0 idle             0        0                         0          current
 1 record           0 to 3   record                    record     current
 2 resend request   0        first sequence wanted     0          current
-3 link start       seen     sender's next sequence    0          0, ignored
+3 link start       kept,    sender's next sequence    0          0, ignored
+                   seen
 =================  =======  ========================  =========  ===========
 
 The CRC is CRC-32/BZIP2: polynomial ``04C11DB7``, preset ``FFFFFFFF``, no
@@ -298,10 +301,16 @@ it ends. A replay re-sends every record from the oldest unacknowledged one
 through the newest one sent, reading each entry back from its slice's log. The
 top tracks each slice's log pointer, so it knows every record's slot and no log
 index crosses the slice boundary. A replayed record keeps its sequence and op
-and gets a fresh CRC. The receiver drops what it already has. On an idle link
-the first replayed record reaches ``peer_tx`` about 15 cycles after the resend
-request or the timeout, and the replay then sends about one record every 14
-cycles.
+and gets a fresh CRC. The receiver drops what it already has.
+
+On an idle link, counted at the ports, the first replayed record leaves
+``peer_tx`` 15 cycles after the head's ``ACK_TIMEOUT`` (17 with
+``ARM_STAGES`` = 1), and 21 cycles (23) after a resend request is taken at
+``peer_rx`` when the acks before the lost record arrived long before. Each
+acknowledged entry that the ack walk below has not yet passed adds 2 cycles,
+so a lost record at the end of a burst whose acks are still arriving leaves
+after about 33 cycles (35). The replay then sends one record every 14 cycles
+(16).
 
 These rules hold during a replay:
 
@@ -319,7 +328,10 @@ These rules hold during a replay:
   way that it holds, and the replay's log reads go ahead of the walk's
   requests. A slice is held only while the beats of a request are in flight,
   and the replay has its own response register, so a walk response that waits
-  to be taken never blocks a replay read.
+  to be taken never blocks a replay read. A replay read does wait for a walk
+  request already granted to its slice, until the slice has scanned its
+  buckets to the next valid way. The scan peeks one bucket a cycle, so a scan
+  of all 512 buckets holds the replay read for up to about 520 cycles.
 
 The replay starts at the oldest unacknowledged record even when acknowledged
 entries ahead of it still wait for the response port. A walk over the commit
@@ -330,8 +342,13 @@ Link start
 ----------
 
 Each side is in one of three link states: DOWN, SEEN and UP. A link start flit
-carries the sender's next sequence and the seen bit, which tells that the
-sender has received the partner's link start.
+carries the sender's next sequence (the next one to be dispatched, which can be
+ahead of the records sent), the seen bit, which tells that the sender has
+received the partner's link start, and the kept bit. The kept bit is set
+when the sender's state survived since it was last UP. A core reset and a BIST
+run clear it, and entering UP sets it. A side that leaves maintenance without
+BIST therefore sends kept 1, because its directories, its mirror and its
+expected sequence are all intact.
 
 =======  ===================================  =================================
 State    Sends                                On a CRC-good flit received
@@ -350,6 +367,14 @@ UP       records, resend requests, acks       as described above. Link start
                                               seen 1 is ignored, link start
                                               seen 0 is a partner restart.
 =======  ===================================  =================================
+
+A side whose own kept bit is set keeps its expected sequence when it takes a
+link start with the kept bit set. The partner's records that it has not
+accepted are then sent again by the partner's replay, so the numbering must go
+on where it stopped. In every other case the expected sequence is taken from
+the link start. The side also keeps the sequence of the last link start that it
+took in DOWN or SEEN, or as a partner restart in UP, whether or not it took the
+expected sequence from it (see Partner restart, restore and resync).
 
 A side enters DOWN when its core leaves reset and its banks have been cleared,
 and when it leaves maintenance. For the first ``RESEND_INTERVAL`` cycles in
@@ -374,12 +399,26 @@ Partner restart, restore and resync
 A side that is UP and receives a link start with the seen bit clear knows that
 its partner restarted. It then does the following:
 
-#. marks every commit entry whose record the partner has not acknowledged as
-   acknowledged with status peer reset, so that the host commands among them
-   are answered in sequence order once their completions are in, and the
-   internal records are dropped
+#. if the kept bit is clear, marks every commit entry whose record the partner
+   has not acknowledged as acknowledged with status peer reset, so that the
+   host commands among them are answered in sequence order once their
+   completions are in, and the internal records are dropped. If the kept bit is
+   set, those entries stay outstanding.
 #. drops any pending replay
 #. goes to SEEN and answers the handshake
+
+A side in SEEN that still holds such outstanding entries and receives a link
+start with seen 0 and kept 0 marks them peer reset then, because the partner
+has lost its state after all.
+
+With the kept bit set, the partner's mirror and expected sequence survived the
+restart, and its mirror differs from this side's directory only in the records
+that it dropped while it was away. Those are exactly the outstanding entries.
+After the link is up, the partner's resend request for the gap, or the head's
+``ACK_TIMEOUT``, starts a replay that sends them again with their own sequence
+numbers. The partner applies them in order, and their commands are answered
+with their real status once acknowledged. No mirror is ever emptied, so each
+side keeps a whole copy of the other's directory through every restart.
 
 A side that leaves a core reset, or finishes a BIST, marks its own directory
 as lost until it has accepted the partner's restore end marker, which follows
@@ -404,42 +443,35 @@ only by a side whose directory is marked lost. A side whose directory survived
 acknowledges restore records and drops them, because its own directory is
 newer than any copy the partner holds.
 
-A side that restarted (its core left reset, or it left maintenance) may hold a
-stale mirror, because the partner's records were dropped while it was away.
-Its first restore walk after the restart therefore also removes each way that
-it sends from its own mirror, by an invalidate on the mirror update path, and
-the partner's resync refills the mirror. A side whose partner restarted keeps
-its mirror through the restore, and the partner's resync rewrites each way with
-the same entry. The copy of a directory that a restart may have lost is thus
-kept until the resync that replaces it, and a second restart of the same side
-inside the restore or resync is restored from it again.
+After a restart with the kept bit set, the records sent again can include a
+restore end marker of an earlier handshake. A side therefore takes a restore
+end marker as the partner's only when its sequence is at or after the sequence
+of the last link start that it took, that is when ``(sequence - start)
+mod 2^32 < 2^31``. An earlier marker is accepted and acknowledged, and changes
+nothing else.
 
 The outcome is the same for every way the link can come up:
 
 * After a core reset or BIST of one side, the partner's restore refills its
   local directory, and each side's resync refills the other's mirror.
 * After one side leaves maintenance without BIST, neither directory was lost.
-  That side's mirror is emptied by its restore walk and refilled by the
-  partner's resync, so updates that the partner made while this side was away
-  are mirrored correctly.
+  The partner's records that were dropped meanwhile are replayed into that
+  side's mirror, and both resyncs rewrite each mirror way with the same entry.
 * After a bring-up of both sides both mirrors are empty, so each side sends
   only its end marker and nothing else.
 
-A side that left maintenance without BIST empties its stale mirror before the
-partner's resync has refilled it. If the partner's core is reset in that
-window, the restore that refills the partner lacks the ways already removed. Removing only
-the stale ways after the resync would need a mark on each mirror way, which
-the slice's banks do not have.
+A second restart of either side inside the restore or resync is restored from
+the other side's mirror in the same way, because neither mirror was emptied.
 
 While a walk waits for a slice to answer its rewind, the partner's updates to
 that slice are held at ``peer_rx``, because a slice answers a rewind only when
 both its update queues are empty and both windows are idle.
 
-At a partner restart, every command whose record the partner has not
-acknowledged is answered peer reset, and the others keep their status. A peer
-reset status means that the command was carried out on the local directory and
-its outcome is not reported. The resync that follows mirrors the local
-directory again. A peer reset response is released only after the record's
+At a partner restart with the kept bit clear, every command whose record the
+partner has not acknowledged is answered peer reset, and the others keep their
+status. A peer reset status means that the command was carried out on the
+local directory and its outcome is not reported. The resync that follows
+mirrors the local directory again. A peer reset response is released only after the record's
 completion has returned from its slice, so a late completion can never land on
 a reused commit entry.
 
@@ -469,7 +501,8 @@ BIST erases the directory and the log.
 Writing 0 to the maintenance request leaves maintenance once any running BIST
 has finished. The side goes to DOWN and brings the link up exactly as after a
 core reset. BIST marks the directory lost, so the partner's restore refills it.
-Without BIST the directory is kept, and only the mirrors are rebuilt.
+Without BIST the directories are kept, and the partner replays the records
+that were dropped while the side was away.
 
 Clocks and modes
 ================

@@ -7,13 +7,11 @@ module resync_pending (
   input logic        link_entered,
   input logic        partner_end,
   input logic        restore_pending,
-  input logic        silent,
   input logic        request_grant,
   input logic        response_valid,
   input logic [2:0]  response_slice,
   input logic [63:0] response_entry,
-  input logic        walk_take,
-  input logic        clear_take
+  input logic        walk_take
 );
 
   typedef struct packed {
@@ -27,9 +25,6 @@ module resync_pending (
     logic [1:0]  walk_op;
     logic [63:0] walk_entry;
     logic [7:0]  walk_slice;
-    logic        clear_valid;
-    logic [63:0] clear_entry;
-    logic [7:0]  clear_slice;
     logic [7:0]  rewind_hold;
   } walk_outputs_t;
 
@@ -51,7 +46,6 @@ module resync_pending (
     .link_entered   (link_entered),
     .partner_end    (partner_end),
     .restore_pending(restore_pending),
-    .silent         (silent),
     .in_service     (original.in_service),
     .walking        (original.walking),
     .request_valid  (original.request_valid),
@@ -67,10 +61,6 @@ module resync_pending (
     .walk_entry     (original.walk_entry),
     .walk_slice     (original.walk_slice),
     .walk_take      (walk_take),
-    .clear_valid    (original.clear_valid),
-    .clear_entry    (original.clear_entry),
-    .clear_slice    (original.clear_slice),
-    .clear_take     (clear_take),
     .rewind_hold    (original.rewind_hold)
   );
 
@@ -82,7 +72,6 @@ module resync_pending (
     .link_entered   (link_entered),
     .partner_end    (partner_end),
     .restore_pending(restore_pending),
-    .silent         (silent),
     .in_service     (mutant.in_service),
     .walking        (mutant.walking),
     .request_valid  (mutant.request_valid),
@@ -98,10 +87,6 @@ module resync_pending (
     .walk_entry     (mutant.walk_entry),
     .walk_slice     (mutant.walk_slice),
     .walk_take      (walk_take),
-    .clear_valid    (mutant.clear_valid),
-    .clear_entry    (mutant.clear_entry),
-    .clear_slice    (mutant.clear_slice),
-    .clear_take     (clear_take),
     .rewind_hold    (mutant.rewind_hold)
   );
 
@@ -144,11 +129,8 @@ module resync_pending (
       assert (u_original.active == u_mutant.active);
       assert (u_original.waiting == u_mutant.waiting);
       assert (u_original.holding == u_mutant.holding);
-      assert (u_original.record_done == u_mutant.record_done);
-      assert (u_original.clear_done == u_mutant.clear_done);
       assert (u_original.walk_entry_held == u_mutant.walk_entry_held);
       assert (u_original.hold_slice == u_mutant.hold_slice);
-      assert (u_original.mirror_stale == u_mutant.mirror_stale);
     end
   end
 

@@ -265,6 +265,7 @@ module almond_wcd #(
   logic       replay_started;
   logic       timeout;
   logic       partner_restart;
+  logic       partner_lost;
   logic       link_up;
   logic       in_service;
   logic       walking;
@@ -462,7 +463,7 @@ module almond_wcd #(
     .cpl_status   (cpl_status),
     .ack_valid    (ack_valid),
     .ack_received (ack_received),
-    .abort        (partner_restart),
+    .abort        (partner_lost),
     .link_up      (link_up),
     .replay_active(replay_active),
     .ack_timeout  (ack_timeout),
@@ -572,10 +573,6 @@ module almond_wcd #(
   logic        silent;
   logic        link_entered;
   logic        partner_end;
-  logic        clear_valid;
-  logic [63:0] clear_entry;
-  logic [7:0]  clear_slice;
-  logic        clear_take;
   logic [7:0]  rewind_hold;
 
   assign silent = maintenance | ~slices_ready;
@@ -588,7 +585,6 @@ module almond_wcd #(
     .link_entered   (link_entered),
     .partner_end    (partner_end),
     .restore_pending(restore_valid),
-    .silent         (silent),
     .in_service     (in_service),
     .walking        (walking),
     .request_valid  (request_valid[1]),
@@ -604,16 +600,13 @@ module almond_wcd #(
     .walk_entry     (walk_entry),
     .walk_slice     (walk_slice),
     .walk_take      (walk_take),
-    .clear_valid    (clear_valid),
-    .clear_entry    (clear_entry),
-    .clear_slice    (clear_slice),
-    .clear_take     (clear_take),
     .rewind_hold    (rewind_hold)
   );
 
   // peer link
   logic        start_pending;
   logic        start_seen;
+  logic        start_kept;
   logic        start_sent;
   logic        resend_pending;
   logic [31:0] resend_seq;
@@ -649,6 +642,7 @@ module almond_wcd #(
     .resend_sent    (resend_sent),
     .start_pending  (start_pending),
     .start_seen     (start_seen),
+    .start_kept     (start_kept),
     .next_seq       (next_seq),
     .start_sent     (start_sent),
     .ack_value      (ack_sent_value),
@@ -670,6 +664,8 @@ module almond_wcd #(
     .link_up            (link_up),
     .link_entered       (link_entered),
     .partner_restart    (partner_restart),
+    .partner_lost       (partner_lost),
+    .kept               (start_kept),
     .start_pending      (start_pending),
     .start_seen         (start_seen),
     .start_sent         (start_sent),
@@ -687,10 +683,6 @@ module almond_wcd #(
     .restore_entry      (restore_entry),
     .restore_slice      (restore_slice),
     .restore_take       (restore_take),
-    .clear_valid        (clear_valid),
-    .clear_entry        (clear_entry),
-    .clear_slice        (clear_slice),
-    .clear_take         (clear_take),
     .mir_valid          (mir_valid),
     .mir_op             (mir_op),
     .mir_entry          (mir_entry),

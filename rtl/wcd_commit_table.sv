@@ -203,7 +203,7 @@ module wcd_commit_table
       outcome <= cpl_value;
     end
 
-    // a partner restart marks every entry that its ack does not cover
+    // a partner that lost its state marks every entry that its ack does not cover
     wcd_clock_gate u_reset_gate (
       .clk      (clk),
       .enable   (alloc_hit | abort | reset),
@@ -307,7 +307,8 @@ module wcd_commit_table
     head_reset <= next_reset;
   end
 
-  // Keep the last ack. A partner restart acknowledges every outstanding entry, up to the newest.
+  // Keep the last ack. A partner that lost its state acknowledges every outstanding entry, up to
+  // the newest.
   assign newest_seq = head_seq[11:0] + 12'(release_now) + 12'(count_next) - 12'h1;
 
   always_ff @(posedge clk) begin

@@ -22,6 +22,8 @@ module wcd_peer_rx
   output logic         link_up,
   output logic         link_entered,
   output logic         partner_restart,
+  output logic         partner_lost,
+  output logic         kept,
 
   // requests to the transmitter
   output logic         start_pending,
@@ -45,12 +47,6 @@ module wcd_peer_rx
   output logic [63:0]  restore_entry,
   output logic [7:0]   restore_slice,
   input  logic         restore_take,
-
-  // mirror invalidates from the restore walk
-  input  logic         clear_valid,
-  input  logic [63:0]  clear_entry,
-  input  logic [7:0]   clear_slice,
-  output logic         clear_take,
 
   // mirror update bus
   output logic [7:0]   mir_valid,
@@ -95,6 +91,7 @@ module wcd_peer_rx
   logic [31:0]         load_seq;
   logic [31:0]         load_distance;
   logic [31:0]         load_distance_next;
+  logic [31:0]         load_since_start;
   logic                load_ok;
   logic                load_valid;
 
@@ -170,6 +167,7 @@ module wcd_peer_rx
   logic         flit_behind;
   logic         flit_equal_next;
   logic         flit_behind_next;
+  logic         flit_current;
   logic         flit_shifted;
   logic         flit_clk;
 
@@ -185,7 +183,10 @@ module wcd_peer_rx
   logic         mirror_ok;
   logic         stall;
   logic         consume;
+  logic         take_start;
   logic         set_expected;
+  logic [31:0]  start_seq;
+  logic         partner_marker;
   logic         accept;
   logic [7:0]   mirror_room;
   logic [7:0]   mirror_full;
@@ -207,9 +208,11 @@ module wcd_peer_rx
   assign load_seq = load_fields[FIELDS_W-5 -: 32];
   assign load_distance = load_seq - expected;
   assign load_distance_next = load_seq - expected_next;
+  assign load_since_start = load_seq - start_seq;
 
-  // A link start that sets the expected sequence leaves a one-cycle bubble behind it.
-  assign load_ok = (~flit_valid | consume) & ~set_expected;
+  // A link start that is taken leaves a one-cycle bubble behind it, so the next flit is
+  // classified against the new expected and start sequences.
+  assign load_ok = (~flit_valid | consume) & ~take_start;
   assign load_valid = load_ok & (spare_valid | good);
 
   // one spare behind the flit register
@@ -257,6 +260,7 @@ module wcd_peer_rx
     flit_behind <= load_distance[31];
     flit_equal_next <= load_distance_next == 32'h0;
     flit_behind_next <= load_distance_next[31];
+    flit_current <= ~load_since_start[31];
     flit_shifted <= accept;
   end
 
@@ -286,8 +290,16 @@ module wcd_peer_rx
   assign consume = flit_valid & ~stall;
   assign accept = consume & record_in_order;
   assign stale_start = is_start & flit_op[0] & start_window;
-  assign set_expected = consume & is_start & ~flit_op[0] & (state != SILENT)
-                      | consume & is_start & (state == DOWN) & ~stale_start;
+  assign take_start = consume & is_start & ~flit_op[0] & (state != SILENT)
+                    | consume & is_start & (state == DOWN) & ~stale_start;
+
+  // Keep the expected sequence when both sides kept their state, since the partner will resend
+  // every record of its own that this side has not accepted.
+  assign set_expected = take_start & ~(flit_op[1] & kept);
+
+  // An end marker counts only from the handshake of the last link start taken. Earlier ones come
+  // back in the partner's replay after a restart that kept its state.
+  assign partner_marker = accept & (flit_op == OP_NONE) & flit_end & flit_current;
 
   assign ack_valid = consume & handle_as_up;
   assign ack_received = flit_ack;
@@ -301,6 +313,8 @@ module wcd_peer_rx
       state <= SILENT;
       link_entered <= 1'b0;
       partner_restart <= 1'b0;
+      partner_lost <= 1'b0;
+      kept <= 1'b0;
       start_pending <= 1'b0;
       resend_pending <= 1'b0;
       ack_due <= 1'b0;
@@ -309,6 +323,10 @@ module wcd_peer_rx
     end else begin
       link_entered <= 1'b0;
       partner_restart <= 1'b0;
+      partner_lost <= 1'b0;
+      if (directory_erased) begin
+        kept <= 1'b0;
+      end
       if (start_sent) begin
         start_pending <= 1'b0;
       end
@@ -345,6 +363,7 @@ module wcd_peer_rx
               if (flit_op[0]) begin
                 state <= UP;
                 link_entered <= 1'b1;
+                kept <= 1'b1;
                 partner_end <= 1'b0;
               end else begin
                 state <= SEEN;
@@ -355,13 +374,17 @@ module wcd_peer_rx
             if (!is_start || flit_op[0]) begin
               state <= UP;
               link_entered <= 1'b1;
+              kept <= 1'b1;
               partner_end <= 1'b0;
+            end else if (!flit_op[1]) begin
+              partner_lost <= 1'b1;
             end
           end
           UP: begin
             if (is_start && !flit_op[0]) begin
               state <= SEEN;
               partner_restart <= 1'b1;
+              partner_lost <= ~flit_op[1];
               start_pending <= 1'b1;
               resend_pending <= 1'b0;
               ack_due <= 1'b0;
@@ -378,7 +401,7 @@ module wcd_peer_rx
           if (equal) begin
             gap <= 1'b0;
             resend_pending <= 1'b0;
-            if (flit_op == OP_NONE && flit_end) begin
+            if (partner_marker) begin
               partner_end <= 1'b1;
             end
           end else if (behind) begin
@@ -438,8 +461,17 @@ module wcd_peer_rx
       directory_lost <= 1'b1;
     end else if (directory_erased) begin
       directory_lost <= 1'b1;
-    end else if (accept && flit_op == OP_NONE && flit_end) begin
+    end else if (partner_marker) begin
       directory_lost <= 1'b0;
+    end
+  end
+
+  // sequence of the last link start taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_seq <= 32'h0;
+    end else if (take_start) begin
+      start_seq <= flit_seq;
     end
   end
 
@@ -464,35 +496,34 @@ module wcd_peer_rx
   assign start_seen = state != DOWN;
   assign resend_seq = expected;
 
-  // mirror updates, and the restore walk's invalidates when the bus is free
+  // mirror updates
   assign mirror_load = accept & needs_mirror;
-  assign clear_take = clear_valid & ~mirror_load & (|(clear_slice & mirror_room & slice_ready));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       mir_valid <= 8'h0;
     end else begin
-      mir_valid <= ({8{mirror_load}} & flit_slice) | ({8{clear_take}} & clear_slice);
+      mir_valid <= {8{mirror_load}} & flit_slice;
     end
   end
 
   wcd_clock_gate u_mirror_gate (
     .clk      (clk),
-    .enable   (mirror_load | clear_take | reset),
+    .enable   (mirror_load | reset),
     .scan_en  (scan_en),
     .gated_clk(mirror_clk)
   );
 
   always_ff @(posedge mirror_clk) begin
-    mir_op <= mirror_load ? flit_op : OP_INVALIDATE;
-    mir_entry <= mirror_load ? flit_entry : clear_entry;
+    mir_op <= flit_op;
+    mir_entry <= flit_entry;
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_credit
     logic [3:0] credits;
     logic [3:0] credits_next;
 
-    assign credits_next = credits - 4'((mirror_load && flit_slice[s]) || (clear_take && clear_slice[s])) + 4'(mir_credit[s]);
+    assign credits_next = credits - 4'(mirror_load && flit_slice[s]) + 4'(mir_credit[s]);
 
     always_ff @(posedge clk) begin
       if (reset) begin

@@ -39,6 +39,7 @@ module wcd_peer_tx
   // link start
   input  logic         start_pending,
   input  logic         start_seen,
+  input  logic         start_kept,
   input  logic [31:0]  next_seq,
   output logic         start_sent,
 
@@ -145,7 +146,7 @@ module wcd_peer_tx
     if (pick_resend) begin
       body_next = {KIND_RESEND, 2'b00, resend_seq, 64'h0, ack_value};
     end else if (pick_start) begin
-      body_next = {KIND_START, 1'b0, start_seen, next_seq, 64'h0, 12'h0};
+      body_next = {KIND_START, start_kept, start_seen, next_seq, 64'h0, 12'h0};
     end else if (pick_replay) begin
       body_next = {KIND_RECORD, replay_op, replay_seq, replay_entry, ack_value};
     end else if (pick_record) begin

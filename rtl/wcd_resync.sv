@@ -12,7 +12,6 @@ module wcd_resync
   input  logic        link_entered,
   input  logic        partner_end,
   input  logic        restore_pending,
-  input  logic        silent,
   output logic        in_service,
   output logic        walking,
 
@@ -32,12 +31,6 @@ module wcd_resync
   output logic [63:0] walk_entry,
   output logic [7:0]  walk_slice,
   input  logic        walk_take,
-
-  // mirror invalidate of each restored way
-  output logic        clear_valid,
-  output logic [63:0] clear_entry,
-  output logic [7:0]  clear_slice,
-  input  logic        clear_take,
 
   // partner updates held from slices that wait for a rewind
   output logic [7:0]  rewind_hold
@@ -68,14 +61,9 @@ module wcd_resync
   logic        walk_phase;
   logic        rewind_phase;
   logic        phase_done;
-  logic        record_done;
-  logic        clear_done;
-  logic        offer_done;
-  logic        clear_needed;
   logic        found;
   logic        entry_clk;
   logic [63:0] walk_entry_held;
-  logic        mirror_stale;
 
   // every entry to UP starts a new walk, once earlier requests have drained
   always_ff @(posedge clk) begin
@@ -119,30 +107,6 @@ module wcd_resync
   assign found = response_entry != 64'h0;
   assign response_take = response_valid & ~holding;
 
-  // The mirror may be stale after this side has been silent, because the partner's records were
-  // dropped meanwhile. Only then does the restore walk empty each way that it sends, so that a side
-  // whose partner restarted keeps its copy until the partner's resync has rewritten it.
-  always_ff @(posedge clk) begin
-    if (reset || silent) begin
-      mirror_stale <= 1'b1;
-    end else if (phase == RESTORE && phase_done && link_up) begin
-      mirror_stale <= 1'b0;
-    end
-  end
-
-  // A restored way leaves as a record and, from a stale mirror, as an invalidate, in either order.
-  assign offer_done = (record_done | walk_take) & (clear_done | clear_take | ~clear_needed);
-
-  always_ff @(posedge clk) begin
-    if (reset || !holding) begin
-      record_done <= 1'b0;
-      clear_done <= 1'b0;
-    end else begin
-      record_done <= record_done | walk_take;
-      clear_done <= clear_done | clear_take;
-    end
-  end
-
   // per-slice progress
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -164,7 +128,7 @@ module wcd_resync
       end
       if (response_take && walk_phase && found) begin
         holding <= 1'b1;
-      end else if (holding && offer_done) begin
+      end else if (walk_take) begin
         holding <= 1'b0;
       end
 
@@ -248,14 +212,9 @@ module wcd_resync
   end
 
   // offer the held way, or the end marker
-  assign walk_valid = (holding & ~record_done) | (phase == MARKER);
+  assign walk_valid = holding | (phase == MARKER);
   assign walk_op = phase == RESYNC ? OP_INSERT : OP_NONE;
   assign walk_entry = phase == MARKER ? RESTORE_END : walk_entry_held;
   assign walk_slice = 8'(1) << (phase == MARKER ? END_SLICE : hold_slice);
-
-  assign clear_needed = phase == RESTORE && mirror_stale;
-  assign clear_valid = holding && clear_needed && !clear_done;
-  assign clear_entry = walk_entry_held;
-  assign clear_slice = 8'(1) << hold_slice;
 
 endmodule

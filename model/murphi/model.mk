@@ -31,13 +31,15 @@ $(MODEL_BUILD)/wcd_link_two_updates.m: $(MODEL_DIR)/wcd_link.m
 	grep -q "^  LOSS_BUDGET: 0;" $@
 	grep -q "^  MAINTENANCE_RUN: true;" $@
 
-# The third has two restarts, so that a core reset can hit a restore or resync that a
-# maintenance or another core reset started, with no flit loss and no liveness property.
+# The third has two restarts of either side, so that a core reset or maintenance can hit
+# the restore or resync that the other restart started. It has one host update, on side
+# A only, no flit loss and no liveness property.
 $(MODEL_BUILD)/wcd_link_second_failure.m: $(MODEL_DIR)/wcd_link.m
 	@mkdir -p $(MODEL_BUILD)
 	@echo "model: deriving $@"
-	sed -e 's/^  RESTART_BUDGET: 1;/  RESTART_BUDGET: 2;/' -e 's/^  LOSS_BUDGET: 1;/  LOSS_BUDGET: 0;/' -e 's/^  MAINTENANCE_RUN: false;/  MAINTENANCE_RUN: true;/' -e '/^liveness/,$$d' $< > $@
+	sed -e 's/^  RESTART_BUDGET: 1;/  RESTART_BUDGET: 2;/' -e 's/^  HOST_SIDES: 2;/  HOST_SIDES: 1;/' -e 's/^  LOSS_BUDGET: 1;/  LOSS_BUDGET: 0;/' -e 's/^  MAINTENANCE_RUN: false;/  MAINTENANCE_RUN: true;/' -e '/^liveness/,$$d' $< > $@
 	grep -q "^  RESTART_BUDGET: 2;" $@
+	grep -q "^  HOST_SIDES: 1;" $@
 	grep -q "^  LOSS_BUDGET: 0;" $@
 	grep -q "^  MAINTENANCE_RUN: true;" $@
 

@@ -8,6 +8,7 @@ const
   WAYS: 2;
   CHANNEL: 2;
   HOST_BUDGET: 1;
+  HOST_SIDES: 2;
   LOSS_BUDGET: 1;
   RESTART_BUDGET: 1;
   CORE_RESET: true;
@@ -43,6 +44,7 @@ type
     kind: kind_t;
     seq: seq_t;
     seen: boolean;
+    kept: boolean;
     tag: tag_t;
     echo: tag_t;
     ack: seq_t;
@@ -67,7 +69,7 @@ type
     phase: phase_t;
     walk: walk_t;
     directory_lost: boolean;
-    mirror_stale: boolean;
+    kept: boolean;
     partner_end: boolean;
     send_start: boolean;
 
@@ -83,6 +85,7 @@ type
 
     partner_tag: tag_t;
     expected: seq_t;
+    start: seq_t;
     gap: boolean;
     send_resend: boolean;
     send_ack: boolean;
@@ -93,6 +96,7 @@ type
     host_left: 0..HOST_BUDGET;
     tag: tag_t;
     restored: boolean;
+    refill: boolean;
     acked_dir: dir_t;
     unknown_count: count_t;
     unknown: array[slot_t] of record_t;
@@ -103,7 +107,6 @@ var
   channel: array[side_t] of channel_t;
   losses: 0..LOSS_BUDGET;
   restarts: 0..RESTART_BUDGET;
-  first_restart: side_t;
 
 
 -- directory rules
@@ -198,10 +201,11 @@ end;
 
 -- controller state changes
 
+-- The expected sequence is left alone, because a side that kept its state keeps it.
 procedure clear_receive(var c: controller_t);
 begin
   undefine c.partner_tag;
-  undefine c.expected;
+  undefine c.start;
   c.gap := false;
   c.send_resend := false;
   c.send_ack := false;
@@ -211,6 +215,7 @@ end;
 procedure enter_up(var c: controller_t);
 begin
   c.link := UP;
+  c.kept := true;
   c.phase := RESTORE_WALK;
   c.walk := 0;
   c.partner_end := false;
@@ -235,19 +240,39 @@ end;
 
 -- Answer every outstanding entry with peer reset. The entries stay until the slice returns
 -- their completion, because a freed commit index would take a late completion.
-procedure partner_restarted(var c: controller_t; f: flit_t);
+procedure peer_reset(var c: controller_t);
 begin
   c.acked := c.count;
   c.sent := c.count;
   c.replay := c.count;
   release(c);
+end;
+
+-- take a link start
+procedure take_start(var c: controller_t; f: flit_t);
+begin
+  if !(f.kept & c.kept) then
+    c.expected := f.seq;
+  end;
+  c.start := f.seq;
+  c.partner_tag := f.tag;
+end;
+
+-- A partner that kept its state gets the outstanding records again from the replay once the
+-- link is up, since they are exactly the ones missing from its mirror.
+procedure partner_restarted(var c: controller_t; f: flit_t);
+begin
+  if f.kept then
+    c.replay := c.sent;
+  else
+    peer_reset(c);
+  end;
   c.link := SEEN;
   c.send_start := true;
   undefine c.phase;
   undefine c.walk;
   clear_receive(c);
-  c.expected := f.seq;
-  c.partner_tag := f.tag;
+  take_start(c, f);
 end;
 
 procedure take_ack(var c: controller_t; ack: seq_t);
@@ -285,13 +310,11 @@ begin
     switch c.link
     case DOWN:
       if !f.seen then
-        c.expected := f.seq;
-        c.partner_tag := f.tag;
+        take_start(c, f);
         c.link := SEEN;
         c.send_start := true;
       elsif f.echo = c.tag then
-        c.expected := f.seq;
-        c.partner_tag := f.tag;
+        take_start(c, f);
         c.send_start := true;
         enter_up(c);
       end;
@@ -300,8 +323,11 @@ begin
       -- these as long as the interval exceeds the link round trip.
     case SEEN:
       if !f.seen then
-        c.expected := f.seq;
-        c.partner_tag := f.tag;
+        -- the partner lost its state after a kept link start
+        if !f.kept then
+          peer_reset(c);
+        end;
+        take_start(c, f);
       else
         enter_up(c);
       end;
@@ -343,8 +369,12 @@ begin
       if f.body.op != OP_NONE then
         c.mirror := apply(c.mirror, f.body.op, f.body.key, f.body.value);
       elsif f.body.marker then
+        -- An end marker ahead of the last link start is an old one sent again.
         assert !c.partner_end "second restore end marker";
-        c.partner_end := true;
+        if distance(f.seq, c.start) < SEQ_MOD / 2 then
+          c.partner_end := true;
+          undefine c.start;
+        end;
       elsif f.body.value != 0 then
         assert !c.partner_end "restore record after the restore end marker";
         if c.directory_lost then
@@ -410,10 +440,11 @@ begin
   c.completed := 0;
   undefine c.entry;
   clear_receive(c);
+  undefine c.expected;
   c.local := empty_dir();
   c.mirror := empty_dir();
   c.directory_lost := true;
-  c.mirror_stale := true;
+  c.kept := false;
   c.restored := true;
 end;
 
@@ -444,14 +475,34 @@ begin
   return true;
 end;
 
+-- Mark a mirror emptied by a core reset or BIST, where another restart can follow.
+procedure note_emptied(s: side_t; emptied: boolean);
+begin
+  if RESTART_BUDGET > 1 & emptied then
+    side[s].refill := true;
+  end;
+end;
+
+-- A mirror emptied by a core reset or BIST counts as refilled once its side has taken
+-- the partner's end marker and the partner is in service with nothing outstanding, so
+-- the partner's resync has been accepted.
+procedure note_refill(s: side_t);
+begin
+  if side[s].link = UP & side[s].phase = SERVICE & side[s].count = 0
+     & side[1 - s].link = UP & side[1 - s].partner_end then
+    side[1 - s].refill := false;
+  end;
+end;
+
 
 startstate "both out of reset"
 begin
   for s: side_t do
     undefine side[s];
     reset_controller(side[s]);
+    side[s].refill := false;
     undefine side[s].log;
-    side[s].host_left := HOST_BUDGET;
+    side[s].host_left := (s < HOST_SIDES ? HOST_BUDGET : 0);
     side[s].tag := 0;
     side[s].acked_dir := empty_dir();
     side[s].unknown_count := 0;
@@ -460,7 +511,6 @@ begin
   end;
   losses := 0;
   restarts := 0;
-  undefine first_restart;
 end;
 
 
@@ -496,18 +546,12 @@ ruleset s: side_t do
       end;
     end;
 
-    -- A mirror that may be stale is emptied as it is sent. A side whose partner restarted
-    -- keeps its copy until the partner's resync has rewritten it.
     if found then
       allocate(side[s], OP_NONE, k, side[s].mirror[k], false, false);
-      if side[s].mirror_stale then
-        side[s].mirror := apply(side[s].mirror, OP_INVALIDATE, k, 0);
-      end;
       side[s].walk := k + 1;
     else
       allocate(side[s], OP_NONE, 0, 0, true, false);
       side[s].phase := RESTORE_DONE;
-      side[s].mirror_stale := false;
       undefine side[s].walk;
     end;
   end;
@@ -546,6 +590,7 @@ ruleset s: side_t do
       undefine side[s].walk;
       check_restored(side[s]);
       side[s].phase := SERVICE;
+      note_refill(s);
     end;
   end;
 
@@ -566,6 +611,7 @@ ruleset s: side_t do
   begin
     side[s].completed := side[s].completed + 1;
     release(side[s]);
+    note_refill(s);
   end;
 
   -- transmit in priority order
@@ -586,11 +632,13 @@ ruleset s: side_t do
       f.seq := side[s].expected;
       side[s].send_resend := false;
     elsif side[s].send_start then
-      -- carry the first record not yet sent
+      -- Carry the next sequence to dispatch. Records dispatched before a kept restart but not
+      -- yet sent fall before it, so their end marker is taken as an old one.
       f.kind := FLIT_START;
       f.tag := side[s].tag;
-      f.seq := (side[s].head + side[s].sent) % SEQ_MOD;
+      f.seq := next_seq(side[s]);
       f.seen := side[s].link != DOWN;
+      f.kept := side[s].kept;
       if f.seen then
         f.echo := side[s].partner_tag;
       end;
@@ -648,6 +696,7 @@ ruleset s: side_t do
     f := channel[1 - s].slot[0];
     pop(channel[1 - s]);
     receive(side[s], side[1 - s], f);
+    note_refill(s);
   end;
 
   rule "lose flit"
@@ -659,50 +708,53 @@ ruleset s: side_t do
   end;
 
   -- Reset the core of one side. It leaves reset at once, since the partner may do as much
-  -- as it likes meanwhile, and flits wait on the link while it is in reset. A second
-  -- restart hits the side that restarted first, because the partner then holds the only
-  -- copy of its directory.
+  -- as it likes meanwhile, and flits wait on the link while it is in reset. A side whose
+  -- partner's mirror is still empty from a reset holds the only copy of its directory, and
+  -- losing it as well is left out.
   rule "core reset"
-    CORE_RESET & restarts < RESTART_BUDGET & side[s].link = UP
-    & (restarts = 0 | first_restart = s)
+    CORE_RESET & restarts < RESTART_BUDGET & side[s].link = UP & !side[1 - s].refill
   ==>
   begin
     note_unknown(side[s]);
     reset_controller(side[s]);
     side[s].tag := side[s].tag + 1;
     restarts := restarts + 1;
-    first_restart := s;
+    note_emptied(s, true);
   end;
 
-  -- maintenance, with or without BIST
+  -- Enter maintenance, with or without BIST. The design enters it whenever the commit table
+  -- is empty, also inside a walk. Only a second restart is taken inside a walk, to keep the
+  -- runs within the time limit.
   rule "enter maintenance"
-    MAINTENANCE_RUN & restarts < RESTART_BUDGET & side[s].link = UP & side[s].phase = SERVICE
-    & side[s].count = 0 & (restarts = 0 | first_restart = s)
+    MAINTENANCE_RUN & restarts < RESTART_BUDGET & side[s].link = UP & side[s].count = 0
+    & (restarts > 0 | side[s].phase = SERVICE)
   ==>
   begin
-    first_restart := s;
     side[s].link := MAINTENANCE;
     undefine side[s].phase;
+    undefine side[s].walk;
     clear_receive(side[s]);
     side[s].send_start := false;
-    side[s].unknown_count := 0;
+    note_unknown(side[s]);
     side[s].restored := true;
     restarts := restarts + 1;
   end;
 
   ruleset bist: boolean do
     rule "leave maintenance"
-      side[s].link = MAINTENANCE
+      side[s].link = MAINTENANCE & (!bist | !side[1 - s].refill)
     ==>
     begin
       if bist then
         side[s].local := empty_dir();
         side[s].mirror := empty_dir();
         side[s].directory_lost := true;
+        side[s].kept := false;
+        undefine side[s].expected;
       end;
+      note_emptied(s, bist);
       side[s].tag := side[s].tag + 1;
       side[s].link := DOWN;
-      side[s].mirror_stale := true;
       side[s].send_start := true;
     end;
   end;
