@@ -178,7 +178,8 @@ for {set pass 1} {$pass <= $rounds} {incr pass} {
   report_corner_slack "after the repairs of round $pass" $::env(CORNERS)
 
   # Free the delay cells for the hold step alone
-  # The top's list bars the HB delay cells outside hold repair.
+  # The platform's list bars every cell with xp in its name, the HB delay cells
+  # among them.
   unset_dont_use [get_lib_cells */HB*]
   repair_hold ::edited ::changed_nets $hold_select $hold_target $delay_cells \
     -setup_floor $setup_floor -unique_pins 1

@@ -12,10 +12,8 @@ TOP_RTL ?= $(TOP_ROOT)/rtl/wcd_pkg.sv \
 SLICE_VIEWS ?= $(TOP_ROOT)/build/slice/results/asap7/wcd_slice/eco
 
 # DFFHQx4 has no scan twin, so it joins the platform's list here, where the
-# platform cannot overwrite it. Unlike the platform, the top allows the xp drive
-# strengths, which make its logic about a fifth smaller. Every pin of the placed
-# top still had an access point. The HB delay cells stay barred outside hold repair.
-TOP_DONT_USE = *x1p*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4*
+# platform cannot overwrite it
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/almond_wcd/config.mk \

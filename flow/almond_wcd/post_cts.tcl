@@ -703,7 +703,7 @@ if {$lockups} {
 }
 
 # Free the delay cells for hold repair
-# The top's list bars the HB delay cells outside hold repair.
+# The platform bars every cell with xp in its name, the HB delay cells among them.
 unset_dont_use [get_lib_cells */HB*]
 
 # Repair slew on the new nets, then setup and hold at both corners
