@@ -273,7 +273,8 @@ Found in the models and the first implementation
        records and replays them instead of answering peer reset, and no
        restore walk empties its mirror. An end marker sent before the last
        link start is not taken as the partner's.
-     - ``wcd_link_second_failure`` (either side), restore_partner_reset
+     - ``wcd_link_second_failure`` (either side), pair runs restore_window and
+       resync_window, murphi (``murphi_partner_reset_after_maintenance.txt``)
    * - ``peer_tx_ready`` arrived at the west edge with its 590 ps spent and
        then stalled 144 flit flops 290 um away in region C (-46 ps).
      - serious

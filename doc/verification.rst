@@ -26,7 +26,7 @@ File                              Contents
                                   resync, its own update stream, link delays
                                   and error injection
 ``tb/almond_wcd_tb.sv``           Clocks, resets, host and register drivers,
-                                  port checks and the fourteen runs
+                                  port checks and the fifteen runs
 ``tb/asap7_cells.sv``             Model of the clock gate cell, for ``make sim``
                                   only (sign-off makes its own from Liberty)
 ``tb/sim.mk``                     Make targets ``sim`` and ``sim-<run>``
@@ -46,49 +46,73 @@ copy of the local directory, which gives the status. Each record that leaves
 ``peer_tx`` is matched against the oldest command that has no record yet, and
 takes its sequence number from the flit. Each response must then carry that
 tag, status and low sequence bits, in order. A normal status is accepted only
-once the partner model has accepted the record. After a partner restart the
-commands outstanding at that moment may instead be answered peer reset.
+once the partner model has accepted the record. After a partner restart in
+which the partner lost its state (its link start carries kept 0), the commands
+outstanding at that moment may instead be answered peer reset. After a restart
+that kept the partner's state, every command keeps its own status.
 
 The model also runs the receiving side of the design's link from the flits
 that enter ``peer_rx``. From them it knows the link state, the expected
 partner sequence, which partner records the design has accepted, and so the
 contents of the design's mirror. It drops a link start with the seen bit set
 that arrives in the first ``RESEND_INTERVAL`` cycles of DOWN, counted from the
-design's first link start. Restore records from the partner go into the
-model's local directory only while the design's directory is marked lost,
-that is after a core reset or a BIST and until the partner's end marker. Every
-flit at ``peer_tx`` is checked for its CRC, the fields that its kind leaves
-zero, its ack (never ahead of what the design has accepted), the sequence of
-link starts and resend requests, and for records:
+design's first link start. A link start with the kept bit set leaves the
+expected sequence as it is when the design has kept its own state too, and a
+restore end marker counts as the partner's only when its sequence is at or
+after that of the last link start taken. Restore records from the partner go
+into the model's local directory only while the design's directory is marked
+lost, that is after a core reset or a BIST and until the partner's end marker.
+Every flit at ``peer_tx`` is checked for its CRC, the fields that its kind
+leaves zero, its ack (never ahead of what the design has accepted), the
+sequence of link starts and resend requests, and for records:
 
 * new records in sequence order with no gap, each matching its command (op 0
   and a zero entry for a malformed one)
 * replayed records equal to what was first sent under that sequence, in
   increasing order, with no new record until the replay reaches the newest one
 * after each entry to UP, the restore records (every way of the design's
-  mirror, none twice, before the end marker), each of which also empties that
-  way of the model's mirror when the design restarted since its last restore
+  mirror, none twice, before the end marker). A way that a replayed partner
+  record changes during the restore may be sent as it was, as it became, or
+  not at all. No restore changes the model's mirror.
 * then the resync records, not before the partner's end marker has entered
   ``peer_rx``, and exactly the valid ways of the local directory as the
   records already sent have left it
 * no host record during the restore, except for a command that was
   outstanding at a partner restart
 
+The kept bit of every link start must equal the design's own flag: 0 from a
+core reset or a BIST until the design next enters UP, and 1 after that,
+including the link starts that end a maintenance without BIST. A link start
+that was already on its way when the model saw the design enter UP may still
+carry 0 for 32 cycles.
+
 After a partner restart the design may drop records that it had not sent.
-Their sequence numbers then show only in its next link start, and their
-commands must answer peer reset. A command whose record had been sent but not
-acknowledged before the restart must answer peer reset too, once 16 cycles have
-passed. Acks are cumulative, so a command whose record is covered by the last
-ack that entered ``peer_rx`` before the restart keeps its own status, even
-while its response still waits in the commit table.
+Their sequence numbers then show only in its next link start. When the
+partner lost its state, their commands must answer peer reset, and so must a
+command whose record had been sent but not acknowledged before the restart,
+once 16 cycles have passed. This also holds when the partner's core is reset
+while the design is still in SEEN after a kept restart. When the partner kept
+its state, those records stay owed. They may leave only as replays, equal to
+their commands, and their commands must answer their own status once the
+partner has accepted them. Acks are cumulative, so a command whose record is
+covered by the last ack that entered ``peer_rx`` before the restart keeps its
+own status, even while its response still waits in the commit table.
 A partner restart can also cut the design's restore or resync short. Records
 of that walk that were already on their way may still leave until the design's
 next link start, and the sequence numbers that this link start skips belong to
-the walk, because host commands wait behind it.
+the walk, because host commands wait behind it. After a kept restart these
+walk records may later leave as replays, as restore records, end markers or
+inserts.
 
 The partner model follows the same specification from the other end. Its
 receiver checks in-order acceptance and resend requests, and it keeps the
-mirror of the design's directory. At the end of most runs the bench stops
+mirror of the design's directory. Its link starts carry its kept flag, which a
+``restart`` (core reset) clears and which is set when it enters UP. When the
+design restarts with kept 1, the partner keeps its open records and replays
+them, and it gives them up only after a link start with kept 0. Its restore
+never changes its own mirror, and it takes a restore end marker from the
+design by the same sequence rule as the model. Like the design, it enters
+maintenance only with every record acknowledged. At the end of most runs the bench stops
 traffic, waits until every command is answered and every record acknowledged,
 and compares the partner's mirror with the model's local directory and the
 partner's own directory with the design's mirror, bucket by bucket and
@@ -172,10 +196,13 @@ restart            A partner restart while only slices 0 to 3 hold local entries
                    fourth, the design's core reset having cleared it. Then a core
                    reset while the partner is in maintenance, and maintenance
                    without BIST while the partner invalidates X and inserts K1
-                   and K2 into X's bucket. Two responses wait in the response
-                   port and its spare all through that maintenance
-                   (``host_rsp_ready`` low), so the restore and resync behind
-                   them must finish without response room.
+                   and K2 into X's bucket. The design's link starts with seen 0
+                   must then carry kept 1, and the partner's three records,
+                   dropped during the maintenance, reach the design's mirror by
+                   replay. Two responses wait in the response port and its
+                   spare all through that maintenance (``host_rsp_ready`` low),
+                   so the restore and resync behind them must finish without
+                   response room.
 bringup            Both sides start together, with the partner starting in the cycle
                    of the design's first flit. A command presented in the first
                    cycle that ``host_cmd_ready`` is high must be taken in that
@@ -185,9 +212,10 @@ bringup            Both sides start together, with the partner starting in the c
 core_reset         A core reset while every update goes to slice 2, so its update
                    queues are full. During the reset ``STATUS`` and the counters
                    read 0 and a write to ``RESEND_INTERVAL`` is kept. A command and
-                   a register read start in the first cycle after the reset. Every
-                   counter must read exactly 0 after power-up and again once the
-                   side is back in service.
+                   a register read start in the first cycle after the reset. The
+                   design's link starts with seen 0 after the reset must carry
+                   kept 0. Every counter must read exactly 0 after power-up and
+                   again once the side is back in service.
 mgmt_reset         A management reset in mid-traffic with a read held through it,
                    and another with a read in the first cycle after it. The read is
                    answered within 5 ``mgmt_clk`` cycles of the reset's end, the
@@ -214,7 +242,8 @@ bist               ``BIST_START`` refused and flagged outside maintenance and du
                    side leaves maintenance once BIST has finished. In both BISTs
                    the first done bit in ``BIST_DONE`` must come at least 2,816
                    core cycles (march and bank clear) after the ``BIST_START``
-                   write's ``reg_ack``. In the first, which stays in maintenance,
+                   write's ``reg_ack``, and the link starts with seen 0 that end
+                   the maintenance must carry kept 0. In the first, which stays in maintenance,
                    ``peer_rx_ready`` must already be high then, because the clear
                    is over. Last, seven offsets of the ``maintenance_entry``
                    sweep around the fall of ``host_cmd_ready`` (the command
@@ -251,7 +280,7 @@ murphi             The link model's counterexamples, one after the other, as far
                    cases' nearest pattern on slice 0, a partner restart that walks
                    both of its windows, and replays that reach records still
                    queued in a slice's update FIFO.
-ack_head           Seven cases, each from a bring-up of its own. In
+ack_head           Nine cases, each from a bring-up of its own. In
                    ``ack_head_timeout``, with ``ACK_TIMEOUT`` at 200, 60 commands
                    are acknowledged while ``host_rsp_ready`` stays low, and the
                    partner drops the 10 records that follow. The host then takes
@@ -270,6 +299,14 @@ ack_head           Seven cases, each from a bring-up of its own. In
                    acknowledges the first 24 records, drops the other 16 and
                    restarts from a core reset. The first 24 responses must keep
                    their own status and the other 16 answer peer reset. In
+                   ``restart_kept_24_of_40`` the partner leaves maintenance
+                   without BIST instead. Each of the 16 records must be replayed
+                   after the partner's kept link start, and all 40 responses
+                   must keep their own status. In
+                   ``restart_kept_lost_24_of_40`` the design's answer to that
+                   link start is lost, and the partner's core is reset while the
+                   design is still in SEEN, so the 16 must answer peer reset
+                   after all. In
                    ``restart_acked_0_of_128`` the partner drops all 128 records
                    of a full commit table, so every entry must be marked and
                    every response answer peer reset. The host takes the
@@ -401,10 +438,14 @@ Each side has a host driver and response checker, register access, core reset
 and maintenance through ``CONTROL``. The directories are read from the banks
 once every slice is drained, and each local directory must equal what its host
 was answered, each mirror the other side's local directory. A modify of every
-expected entry with itself must then answer updated. The bench imports only
+expected entry with itself must then answer updated. A response may answer
+peer reset only when its command was outstanding at a core reset of the other
+side, or was taken after that reset and before this side was back in service
+from it. Every link start with seen 0 must carry kept 0 from a core reset until
+the side is next in service, and kept 1 after that. The bench imports only
 the flit types, CRC and directory class of the reference model, so it holds no
 copy of the restore rules. ``make sim-pair`` builds it for ``ARM_STAGES`` 0 and
-1 and runs each of the seven runs on both. CI runs it too. It is not part of
+1 and runs each of the nine runs on both. CI runs it too. It is not part of
 sign-off, whose bench holds the design once.
 
 =====================  ==========================================================
@@ -430,6 +471,17 @@ Run                    What it does and checks
                        slice-7 keys once back in service. A must be in service
                        within twice its clean walk plus 2,000 cycles, and B must
                        still send 500 updates in the next 2,000 cycles.
+``restore_window``     B holds 253 ways and A 20, all acknowledged. A leaves
+                       maintenance without BIST about 200 cycles after
+                       ``STATUS`` shows it, and B's core is reset at the minimum
+                       length once A has sent 111 restore records. A's mirror is
+                       then the only copy of B's directory, and B's directory
+                       must again hold all 253 ways.
+``resync_window``      The same with the sides swapped and the reset later: A
+                       holds 253 ways and B 20, B leaves maintenance, and A's
+                       core is reset once A has sent 40 resync records, before
+                       its resync has rewritten B's mirror. A's directory must
+                       again hold all 253 ways.
 =====================  ==========================================================
 
 On commit 93dbe8c the first six runs fail at both settings (no replay at all,
@@ -441,7 +493,8 @@ Murphi cases
 ------------
 
 The ``murphi`` run replays the counterexamples of the link model in
-``tests/cases/murphi_*.txt`` one after the other, in one bring-up. The design
+``tests/cases/murphi_*.txt`` one after the other, in one bring-up except for
+the last, which starts from a bring-up of its own. The design
 takes the part of side A wherever A restarts, and of side B where the partner
 model can take A's part. The partner model loses a flit by inverting one CRC
 bit, which is how the cases lose flits. The order of events inside the design
@@ -449,61 +502,73 @@ bit, which is how the cases lose flits. The order of events inside the design
 cannot be forced from the ports, so the run reproduces the flits and checks the
 outcome that the case expects.
 
-=====================================  =========================================
-Case                                   What the run does and checks
-=====================================  =========================================
-``murphi_replay_before_log_write``     The design's end marker at sequence 0 is
-                                       lost at bring-up, and nothing follows it,
-                                       so only the ``ACK_TIMEOUT`` replay can
-                                       send it again. The replay must come 2,048
-                                       to 2,112 cycles after the loss and equal
-                                       the first record, and ``TIMEOUTS`` and
-                                       ``REPLAYS`` must read 1.
-``murphi_stale_link_start``            A core reset right after that, with a
-                                       link start with the seen bit set and an
-                                       ack-only flit with ack 0 (the partner's
-                                       ack of the old end marker) waiting at
-                                       ``peer_rx``, and the new end marker lost.
-                                       The design must not go up on the stale
-                                       link start, and the stale ack must not
-                                       cover the new end marker, which only the
-                                       timeout replay may deliver.
-``murphi_restart_restore``,            Key K of slice 0 is stored and
-``murphi_lost_mark``,                  acknowledged, and a core reset follows
-``murphi_lost_handshake_flit`` (A)     in mid-traffic with the design's one link
-                                       start with the seen bit set lost. The
-                                       design, already up, must ignore the
-                                       partner's repeated link start, take K
-                                       back from the partner's restore and
-                                       answer updated to a modify of K and of
-                                       every other restored entry.
-``murphi_restore_resync_race``,        The partner restarts in mid-traffic and
-``murphi_lost_handshake_flit`` (B)     loses both its link start with the seen
-                                       bit set and its end marker. The design's
-                                       restore must equal its mirror, and no
-                                       resync record may leave before the
-                                       replayed end marker has entered
-                                       ``peer_rx``.
-``murphi_maintenance_stale_mirror``    Key K of slice 0 is stored, the partner
-                                       enters maintenance, and the design
-                                       invalidates K, whose record the partner
-                                       drops. The partner leaves maintenance
-                                       with K in its mirror and restores it. The
-                                       invalidate answers peer reset, the
-                                       design must drop the stale restore
-                                       record, and a modify of K must then
-                                       answer absent.
-``murphi_second_restart_restore``      The partner inserts K, which the design
-                                       mirrors. The partner's core is reset,
-                                       and once the design has sent K in its
-                                       restore, the partner's core is reset
-                                       again. The design must send K again in
-                                       its next restore (the reference model's
-                                       mirror keeps K), and the partner must
-                                       hold K. The same follows with the
-                                       partner's maintenance without BIST as
-                                       its first restart.
-=====================================  =========================================
+==========================================  =========================================
+Case                                        What the run does and checks
+==========================================  =========================================
+``murphi_replay_before_log_write``          The design's end marker at sequence 0 is
+                                            lost at bring-up, and nothing follows it,
+                                            so only the ``ACK_TIMEOUT`` replay can
+                                            send it again. The replay must come 2,048
+                                            to 2,112 cycles after the loss and equal
+                                            the first record, and ``TIMEOUTS`` and
+                                            ``REPLAYS`` must read 1.
+``murphi_stale_link_start``                 A core reset right after that, with a
+                                            link start with the seen bit set and an
+                                            ack-only flit with ack 0 (the partner's
+                                            ack of the old end marker) waiting at
+                                            ``peer_rx``, and the new end marker lost.
+                                            The design must not go up on the stale
+                                            link start, and the stale ack must not
+                                            cover the new end marker, which only the
+                                            timeout replay may deliver.
+``murphi_restart_restore``,                 Key K of slice 0 is stored and
+``murphi_lost_mark``,                       acknowledged, and a core reset follows
+``murphi_lost_handshake_flit`` (A)          in mid-traffic with the design's one link
+                                            start with the seen bit set lost. The
+                                            design, already up, must ignore the
+                                            partner's repeated link start, take K
+                                            back from the partner's restore and
+                                            answer updated to a modify of K and of
+                                            every other restored entry.
+``murphi_restore_resync_race``,             The partner restarts in mid-traffic and
+``murphi_lost_handshake_flit`` (B)          loses both its link start with the seen
+                                            bit set and its end marker. The design's
+                                            restore must equal its mirror, and no
+                                            resync record may leave before the
+                                            replayed end marker has entered
+                                            ``peer_rx``.
+``murphi_maintenance_stale_mirror``         Key K of slice 0 is stored, the partner
+                                            enters maintenance, and the design
+                                            invalidates K, whose record the partner
+                                            drops. The partner leaves maintenance
+                                            with K in its mirror and restores it.
+                                            The design replays the invalidate, which
+                                            answers removed, it must drop the stale
+                                            restore record, and a modify of K must
+                                            then answer absent.
+``murphi_second_restart_restore``           The partner inserts K, which the design
+                                            mirrors. The partner's core is reset,
+                                            and once the design has sent K in its
+                                            restore, the partner's core is reset
+                                            again. The design must send K again in
+                                            its next restore (the reference model's
+                                            mirror keeps K), and the partner must
+                                            hold K. The same follows with the
+                                            partner's maintenance without BIST as
+                                            its first restart.
+``murphi_partner_reset_after_maintenance``  The design's end marker from a fresh
+                                            bring-up stays unacknowledged, because
+                                            the partner's ack is lost. The partner
+                                            enters maintenance, the design inserts
+                                            K, and the partner drops K's record.
+                                            After the partner's kept link start the
+                                            design must hold K open without a
+                                            response. Its core is reset once the
+                                            partner is up again and before the
+                                            partner has accepted K. K must never be
+                                            answered, and a modify of K after the
+                                            restore must answer absent.
+==========================================  =========================================
 
 The window cases (``tests/cases/window_*.txt``) reach their hazard only with a
 two-entry window. ``WINDOW_DEPTH`` is 14 and the bench may not override it, so
@@ -522,10 +587,11 @@ and its local directory for the resync, and both must match the models.
 Running
 =======
 
-``make sim`` builds the bench under ``build/tb/`` and runs all thirteen runs,
-printing one line each with its verdict, time and figures. The thirteen runs
-take about 20 s together, and the twelve that sign-off runs stay well inside
-the 40 s that it allows.
+``make sim`` builds both benches under ``build/tb/`` and runs the fifteen runs
+of this bench and the nine runs of the pair bench at both ``ARM_STAGES``
+settings, printing one line each with its verdict, time and figures. On an
+idle machine they take about 42 s together. Sign-off runs twelve runs of this
+bench in its own bench and the other three in its extra bench.
 ``TB_SEED=N`` selects another seed (1 by default). ``make sim-NAME``
 runs one. Each run's log is ``build/tb/run.NAME.log``. The build uses the same
 Verilator options as sign-off (``--binary --timing``, unique X initial values)

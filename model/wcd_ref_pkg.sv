@@ -338,6 +338,7 @@ package wcd_ref_pkg;
     bit [3:0]  status;
     bit        malformed;
     bit        may_peer_reset;
+    bit        restarted;
     longint    accepted;
   } command_t;
 
@@ -375,18 +376,23 @@ package wcd_ref_pkg;
     bit        ack_sent;
     bit        partner_restore_done;
     bit        directory_lost;
-    bit        mirror_stale;
+    bit        kept;
+    longint    kept_cycle;
+    bit [31:0] start_seq;
     longint    down_start;
     int        resend_interval = 256;
     int        crc_errors;
     int        partner_restarts;
     longint    restart_cycle;
+    bit        restart_kept;
+    longint    peer_reset_cycle;
     longint    now;
     int        records_accepted;
 
     // transmitter
     bit [31:0] next_seq;
     record_t   sent [bit [31:0]];
+    bit        unsent_walk [bit [31:0]];
     bit        in_replay;
     bit [31:0] last_record_seq;
     bit        any_record;
@@ -434,9 +440,10 @@ package wcd_ref_pkg;
       gap_open = 0;
       partner_restore_done = 0;
       directory_lost = 1;
-      mirror_stale = 1;
+      kept = 0;
       next_seq = 0;
       sent.delete();
+      unsent_walk.delete();
       in_replay = 0;
       any_record = 0;
       pending.delete();
@@ -445,7 +452,7 @@ package wcd_ref_pkg;
       cut_phase = PHASE_NONE;
     endfunction
 
-    // BIST erases both directories of the slices tested and marks the directory lost
+    // BIST erases both directories of the slices tested, marks the directory lost and clears the kept flag
     function void erase_directories(bit [7:0] mask);
       for (int slice = 0; slice < SLICES; slice++) begin
         if (mask[slice]) begin
@@ -455,12 +462,12 @@ package wcd_ref_pkg;
         end
       end
       directory_lost = 1;
+      kept = 0;
     endfunction
 
     // Maintenance takes the link down silently. Every flit is dropped until the first link start after it.
     function void enter_maintenance();
       link_state = LINK_MAINTENANCE;
-      mirror_stale = 1;
       start_received = 0;
       gap_open = 0;
       partner_restore_done = 0;
@@ -482,6 +489,7 @@ package wcd_ref_pkg;
       item.entry = item.malformed ? 64'h0 : command[63:0];
       item.status = item.malformed ? ST_MALFORMED : local_dir.apply(command[127:126], command[63:0]);
       item.may_peer_reset = 0;
+      item.restarted = 0;
       item.accepted = cycle;
       pending.push_back(item);
     endfunction
@@ -497,9 +505,8 @@ package wcd_ref_pkg;
         LINK_DOWN: begin
           // A seen link start in the first interval of DOWN can only be an answer from before the restart.
           if (flit.kind == KIND_START && down_start >= 0 && !(flit.op[0] && now - down_start < resend_interval)) begin
-            rx_expected = flit.seq;
+            take_start(flit);
             start_received = 1;
-            gap_open = 0;
             if (flit.op[0]) begin
               enter_up();
             end else begin
@@ -509,7 +516,8 @@ package wcd_ref_pkg;
         end
         LINK_SEEN: begin
           if (flit.kind == KIND_START && !flit.op[0]) begin
-            rx_expected = flit.seq;
+            if (!flit.op[1]) mark_peer_reset();
+            take_start(flit);
           end else begin
             enter_up();
             receive_up(flit);
@@ -523,12 +531,12 @@ package wcd_ref_pkg;
       if (flit.kind != KIND_START) take_ack(flit.ack);
       case (flit.kind)
         KIND_START: begin
-          if (!flit.op[0]) partner_restart(flit.seq);
+          if (!flit.op[0]) partner_restart(flit);
         end
         KIND_RECORD: begin
           int distance = seq_distance(flit.seq, rx_expected);
           if (distance == 0) begin
-            accept_record(flit.op, flit.entry);
+            accept_record(flit.op, flit.entry, flit.seq);
             rx_expected++;
             if (gap_open) gap_closed = now;
             gap_open = 0;
@@ -542,14 +550,27 @@ package wcd_ref_pkg;
       endcase
     endfunction
 
-    function void accept_record(bit [1:0] op, bit [63:0] entry);
+    // A link start is taken in DOWN or SEEN, or as a partner restart. When both sides kept their
+    // state the expected sequence stays, because the partner replays the records that were dropped.
+    function void take_start(flit_t flit);
+      start_seq = flit.seq;
+      if (!(flit.op[1] && kept)) rx_expected = flit.seq;
+      gap_open = 0;
+    endfunction
+
+    function void accept_record(bit [1:0] op, bit [63:0] entry, bit [31:0] seq);
       records_accepted++;
       if (op != OP_NONE) begin
+        // Replays after a kept restart can change the mirror while the restore walks it.
+        if (phase == PHASE_RESTORE && mirror_dir.find(entry) >= 0) restore_required.delete(mirror_dir.lookup(entry));
         void'(mirror_dir.apply(op, entry));
         if (op != OP_INVALIDATE) restore_allowed[entry] = 1;
       end else if (entry == RESTORE_END) begin
-        partner_restore_done = 1;
-        directory_lost = 0;
+        // An end marker from before the last link start was replayed after a kept restart.
+        if (seq_distance(seq, start_seq) >= 0) begin
+          partner_restore_done = 1;
+          directory_lost = 0;
+        end
       end else if (entry[3:0] != 0) begin
         if (directory_lost) begin
           void'(local_dir.apply(OP_INSERT, entry));
@@ -567,17 +588,24 @@ package wcd_ref_pkg;
       end
     endfunction
 
-    // A link start with the seen bit clear while up: the partner restarted.
-    function void partner_restart(bit [31:0] partner_seq);
+    // A link start with the seen bit clear while up: the partner restarted. Outstanding records
+    // stay open when the partner kept its state, and are replayed and answered normally.
+    function void partner_restart(flit_t flit);
       partner_restarts++;
       restart_cycle = now;
+      restart_kept = flit.op[1];
       link_state = LINK_SEEN;
-      rx_expected = partner_seq;
-      gap_open = 0;
+      take_start(flit);
       partner_restore_done = 0;
       cut_phase = phase == PHASE_RESTORE || phase == PHASE_RESYNC ? phase : PHASE_NONE;
       phase = PHASE_NONE;
-      // An update that the partner had acknowledged keeps its own status.
+      foreach (pending[i]) pending[i].restarted = 1;
+      if (!restart_kept) mark_peer_reset();
+    endfunction
+
+    // The partner lost its state: every update that it had not acknowledged may answer peer reset.
+    function void mark_peer_reset();
+      peer_reset_cycle = now;
       foreach (responses[i]) begin
         if (responses[i].acked) continue;
         responses[i].may_peer_reset = 1;
@@ -589,6 +617,8 @@ package wcd_ref_pkg;
     function void enter_up();
       bit [63:0] entries[$];
       link_state = LINK_UP;
+      kept = 1;
+      kept_cycle = now;
       phase = PHASE_RESTORE;
       cut_phase = PHASE_NONE;
       restore_allowed.delete();
@@ -640,7 +670,11 @@ package wcd_ref_pkg;
           end
           if (flit.seq != next_seq) drop_unsent(flit.seq);
           cut_phase = PHASE_NONE;
-          if (flit.op[1] || flit.entry != 0 || flit.ack != 0) error($sformatf("link start with fields set: %s", flit_text(flit)));
+          if (flit.entry != 0 || flit.ack != 0) error($sformatf("link start with fields set: %s", flit_text(flit)));
+          // A link start already on its way when the design entered UP may still carry kept 0.
+          if (flit.op[1] != kept && !(kept && now - kept_cycle < 32)) begin
+            error($sformatf("link start with kept %0d, expected %0d: %s", flit.op[1], kept, flit_text(flit)));
+          end
           if (flit.op[0] && !start_received) error("link start with the seen bit set before a partner link start was taken");
         end
         KIND_RESEND: begin
@@ -656,30 +690,33 @@ package wcd_ref_pkg;
     endfunction
 
     // After a partner restart the design may drop records that it had not sent yet. Their
-    // sequence numbers reappear only in its link start, and their commands must answer peer reset.
+    // sequence numbers reappear only in its link start. Their commands answer peer reset when the
+    // partner lost its state. After a kept restart the records are still owed, and go by replay.
     // Host commands wait behind a walk, so what a walk cut short drops are its own records.
-    function void drop_unsent(bit [31:0] start_seq);
-      int skipped = seq_distance(start_seq, next_seq);
+    function void drop_unsent(bit [31:0] link_seq);
+      int skipped = seq_distance(link_seq, next_seq);
       if (cut_phase != PHASE_NONE && skipped > 0) begin
-        next_seq = start_seq;
+        if (restart_kept) for (bit [31:0] seq = next_seq; seq != link_seq; seq++) unsent_walk[seq] = 1;
+        next_seq = link_seq;
         return;
       end
       if (skipped < 0 || skipped > pending.size() || link_state == LINK_UP && phase != PHASE_NONE) begin
-        error($sformatf("link start carries sequence %0d, expected %0d", start_seq, next_seq));
+        error($sformatf("link start carries sequence %0d, expected %0d", link_seq, next_seq));
         return;
       end
       for (int i = 0; i < skipped; i++) begin
         command_t item = pending.pop_front();
         response_t response;
-        if (!item.may_peer_reset) error($sformatf("the record of the command tagged %04h was never sent", item.tag));
+        if (!item.restarted) error($sformatf("the record of the command tagged %04h was never sent", item.tag));
         response.tag = item.tag;
-        response.status = ST_PEER_RESET;
+        response.status = item.may_peer_reset ? ST_PEER_RESET : item.status;
         response.seq = next_seq;
-        response.may_peer_reset = 1;
-        response.must_peer_reset = 1;
+        response.may_peer_reset = item.may_peer_reset;
+        response.must_peer_reset = item.may_peer_reset;
         response.acked = 0;
         response.accepted = item.accepted;
         responses.push_back(response);
+        sent[next_seq] = '{op: item.op, entry: item.entry};
         if (item.op != OP_NONE) void'(applied_dir.apply(item.op, item.entry));
         next_seq++;
       end
@@ -692,6 +729,11 @@ package wcd_ref_pkg;
         return;
       end
       if (distance < 0) begin
+        // a walk record dropped unsent at a kept restart goes out first as a replay
+        if (!sent.exists(flit.seq) && unsent_walk.exists(flit.seq) && (flit.op == OP_NONE || flit.op == OP_INSERT)) begin
+          sent[flit.seq] = '{op: flit.op, entry: flit.entry};
+          unsent_walk.delete(flit.seq);
+        end
         if (!sent.exists(flit.seq)) begin
           error($sformatf("replay of record %0d that was never sent", flit.seq));
         end else if (sent[flit.seq].op != flit.op || sent[flit.seq].entry != flit.entry) begin
@@ -734,7 +776,6 @@ package wcd_ref_pkg;
           end
         end
         phase = PHASE_RESYNC;
-        mirror_stale = 0;
         return;
       end
       if (flit.op == OP_NONE && flit.entry[3:0] != 0) begin
@@ -743,7 +784,6 @@ package wcd_ref_pkg;
         if (restore_sent.exists(flit.entry)) error($sformatf("restore record %0d sends %016h twice", flit.seq, flit.entry));
         restore_sent[flit.entry] = 1;
         restore_records++;
-        if (mirror_stale) void'(mirror_dir.apply(OP_INVALIDATE, flit.entry));
         return;
       end
       // Host commands wait behind the resync, so the walk sees exactly the updates already sent.
@@ -754,7 +794,7 @@ package wcd_ref_pkg;
         return;
       end
       if (phase == PHASE_RESYNC) finish_resync();
-      if (phase == PHASE_RESTORE && pending.size() != 0 && !pending[0].may_peer_reset) begin
+      if (phase == PHASE_RESTORE && pending.size() != 0 && !pending[0].restarted) begin
         error($sformatf("host record %0d sent during the restore", flit.seq));
       end
       host_record(flit);
@@ -811,8 +851,8 @@ package wcd_ref_pkg;
                         data[31:16], data[11:0], expected.tag, expected.seq[11:0]));
       end
       if (status == ST_PEER_RESET && expected.may_peer_reset) return;
-      if (expected.must_peer_reset && now - restart_cycle > 16 && status != ST_PEER_RESET) begin
-        error($sformatf("response for sequence %0d, outstanding at the partner restart, has status %s and not peer reset",
+      if (expected.must_peer_reset && now - peer_reset_cycle > 16 && status != ST_PEER_RESET) begin
+        error($sformatf("response for sequence %0d, outstanding when the partner lost its state, has status %s and not peer reset",
                         expected.seq, status_name(status)));
       end
       if (status != expected.status) begin

@@ -52,6 +52,7 @@ package wcd_pair_pkg;
     bit [3:0]  status;
     bit [63:0] entry;
     bit        probe;
+    bit        may_peer_reset;
   } expected_t;
 
   function automatic string class_name(int flit_class);
@@ -86,6 +87,11 @@ package wcd_pair_pkg;
     longint       responses;
     int           peer_resets;
     int           probe_misses;
+
+    // partner restarts: peer reset only after the partner lost its state, kept bit of own link starts
+    bit           partner_lost;
+    bit           partner_start_taken;
+    bit           kept;
 
     // reset and port state
     int         reset_cycles;
@@ -195,6 +201,7 @@ module almond_wcd_pair_tb;
 
   // clocks and resets
   real  core_period = 1.176;
+  real  min_reset_ns;
   logic core_clk = 0;
   logic mgmt_clk = 0;
   logic core_rst_n [2] = '{0, 0};
@@ -287,6 +294,7 @@ module almond_wcd_pair_tb;
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    min_reset_ns = 35.0 * core_period > 4.0 * MGMT_PERIOD ? 35.0 * core_period : 4.0 * MGMT_PERIOD;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
@@ -348,6 +356,11 @@ module almond_wcd_pair_tb;
     int flit_class = classify(side, flit);
     side.sent[flit_class]++;
     if (!flit_crc_ok(flit)) fail($sformatf("%s sent a flit with a bad CRC: %s", side.name, flit_text(flit)));
+    if (flit.kind == KIND_START && !flit.op[0] && flit.op[1] != side.kept) begin
+      string since = "after a core reset";
+      if (side.kept) since = "after maintenance without BIST";
+      fail($sformatf("%s sent a link start with seen 0 and kept %0d %s", side.name, flit.op[1], since));
+    end
     if (trace) $display("cycle %0d: %s peer_tx %s (%s)", cycle, side.name, flit_text(flit), class_name(flit_class));
     if (side.take_fault(flit_class)) begin
       int position = $urandom_range(31, 0);
@@ -371,13 +384,15 @@ module almond_wcd_pair_tb;
     item.tag = command[125:110];
     item.entry = command[63:0];
     item.probe = side.probing;
+    item.may_peer_reset = side.partner_lost;
     item.status = command_malformed(command) ? ST_MALFORMED : side.expected_dir.apply(command[127:126], command[63:0]);
     side.expected.push_back(item);
     side.have = 0;
     side.accepted++;
   endfunction
 
-  // A peer reset status is always allowed here, since the update was still applied locally.
+  // Peer reset is allowed only for a command outstanding when the partner's core was reset, or taken
+  // before this side learned of it. The update was still applied locally, so the status is not compared.
   function automatic void take_response(int s);
     pair_side side = sides[s];
     bit [31:0] data = host_rsp_data[s];
@@ -392,6 +407,10 @@ module almond_wcd_pair_tb;
     if (data[31:16] != item.tag) fail($sformatf("%s: response tag %04h, expected %04h", side.name, data[31:16], item.tag));
     if (status == ST_PEER_RESET) begin
       side.peer_resets++;
+      if (!item.may_peer_reset) begin
+        fail($sformatf("%s: command of %016h answered peer reset, but %s kept its state", side.name, item.entry,
+                       sides[1 - s].name));
+      end
     end else if (status != item.status) begin
       if (item.probe) side.probe_misses++;
       if (!item.probe || side.probe_misses <= 3) begin
@@ -409,6 +428,15 @@ module almond_wcd_pair_tb;
     side.tx_hold = 0;
     side.seq_known = 0;
     side.walk_state = WALK_NONE;
+    side.kept = 0;
+  endfunction
+
+  // A core reset at the pin: the other side's open commands may now answer peer reset.
+  function automatic void partner_state_lost(int s);
+    pair_side other = sides[1 - s];
+    foreach (other.expected[i]) other.expected[i].may_peer_reset = 1;
+    other.partner_lost = 1;
+    other.partner_start_taken = 0;
   endfunction
 
   // sample the outputs of one side before the rising edge
@@ -433,11 +461,18 @@ module almond_wcd_pair_tb;
     side.tx_held = peer_tx_data[s];
 
     if (peer_tx_valid[s] && peer_tx_ready[s]) transmit(s, peer_tx_data[s]);
-    if (peer_rx_valid[s] && peer_rx_ready[s]) void'(other.link.pop_front());
+    if (peer_rx_valid[s] && peer_rx_ready[s]) begin
+      link_slot_t taken = other.link.pop_front();
+      if (taken.flit.kind == KIND_START && !taken.flit.op[0] && flit_crc_ok(taken.flit)) side.partner_start_taken = 1;
+    end
     if (host_cmd_valid[s] && host_cmd_ready[s]) accept_command(s);
     if (host_rsp_valid[s] && host_rsp_ready[s]) take_response(s);
 
-    if (host_cmd_ready[s] && !side.ready_before) side.ready_rise = cycle;
+    if (host_cmd_ready[s] && !side.ready_before) begin
+      side.ready_rise = cycle;
+      if (side.partner_start_taken) side.partner_lost = 0;
+    end
+    if (host_cmd_ready[s] && core_rst_n[s]) side.kept = 1;
     if (!host_cmd_ready[s] && side.ready_before) side.ready_fall = cycle;
     side.ready_before = host_cmd_ready[s];
     if (host_cmd_ready[s]) side.walk_state = WALK_NONE;
@@ -655,10 +690,11 @@ module almond_wcd_pair_tb;
   endtask
 
   // resets at the pins, at a random phase of the core clock
-  task automatic core_reset_pulse(int s);
+  task automatic core_reset_pulse(int s, real length_ns = CORE_RESET_NS);
     #($urandom_range(1000, 0) / 1000.0);
     core_rst_n[s] = 0;
-    #(CORE_RESET_NS);
+    partner_state_lost(s);
+    #(length_ns);
     core_rst_n[s] = 1;
     $display("cycle %0d: %s core reset released", cycle, side_name(s));
   endtask
@@ -830,6 +866,43 @@ module almond_wcd_pair_tb;
     probe_local(s, {name, " after its second restart"});
   endtask
 
+  // Side s leaves maintenance without BIST, and the other side's core is reset at its minimum length
+  // once s has sent the given number of restore records, or once the other side has sent that many
+  // resync records. Until the other side's resync has rewritten s's mirror, that mirror is the only
+  // copy of the other side's directory, so the other side must come back with every acknowledged way.
+  task automatic reset_in_window(int s, bit in_resync, int records, int other_ways, int own_ways);
+    int other = 1 - s;
+    int counted = in_resync ? FLIT_RESYNC : FLIT_RESTORE;
+    int counter = in_resync ? other : s;
+    int start;
+    int restore_start;
+    int resync_start;
+    string what = $sformatf("%s's core reset after %0d %ss of %s", side_name(other), records, class_name(counted),
+                            side_name(counter));
+    bring_up(test_name);
+    fill(other, other_ways, 8'hFF);
+    fill(s, own_ways, 8'hFF);
+    drain("fill", 20000);
+    compare_directories("after the fill");
+
+    start = sides[counter].sent[counted];
+    restore_start = sides[s].sent[FLIT_RESTORE];
+    resync_start = sides[other].sent[FLIT_RESYNC];
+    maintenance_cycle(s, {side_name(s), " maintenance without BIST"});
+    for (int waited = 0; sides[counter].sent[counted] < start + records; waited++) begin
+      @(negedge core_clk);
+      if (waited > WALK_CAP) abort_run($sformatf("%s never sent %0d %ss after %s left maintenance (%s; %s)", side_name(counter),
+                                                 records, class_name(counted), side_name(s), side_state(A), side_state(B)));
+    end
+    $display("cycle %0d: %s: %s has sent %0d restore records, %s %0d resync records", cycle, what, side_name(s),
+             sides[s].sent[FLIT_RESTORE] - restore_start, side_name(other), sides[other].sent[FLIT_RESYNC] - resync_start);
+    core_reset_pulse(other, min_reset_ns);
+    wait_service(what, WALK_CAP);
+    drain(what, 20000);
+    compare_directories(what);
+    probe_local(other, what);
+  endtask
+
   // A's resync walks its local directory while B's host streams updates into slice 7 of A's mirror.
   task automatic run_resync_stream();
     int reference;
@@ -912,6 +985,8 @@ module almond_wcd_pair_tb;
       "restore_survivor": reset_in_resync(B, 250, 40, 1);
       "restore_twice": reset_in_resync(A, 313, 20, 0);
       "resync_stream": run_resync_stream();
+      "restore_window": reset_in_window(A, 0, 111, 253, 20);
+      "resync_window": reset_in_window(B, 1, 40, 253, 20);
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
