@@ -91,7 +91,6 @@ module wcd_peer_rx
   logic [31:0]         load_seq;
   logic [31:0]         load_distance;
   logic [31:0]         load_distance_next;
-  logic [31:0]         load_since_start;
   logic                load_ok;
   logic                load_valid;
 
@@ -167,7 +166,7 @@ module wcd_peer_rx
   logic         flit_behind;
   logic         flit_equal_next;
   logic         flit_behind_next;
-  logic         flit_current;
+  logic [31:0]  flit_since_start;
   logic         flit_shifted;
   logic         flit_clk;
 
@@ -203,12 +202,12 @@ module wcd_peer_rx
   logic         restore_clk;
 
   // Classify the next flit against both the current and the next expected sequence, so that the
-  // distance subtraction sits ahead of the flit register.
+  // distance subtraction sits ahead of the flit register. The equal flags compare the sequences
+  // directly, because they need no carry chain.
   assign load_fields = spare_valid ? spare_fields : arrived_fields;
   assign load_seq = load_fields[FIELDS_W-5 -: 32];
   assign load_distance = load_seq - expected;
   assign load_distance_next = load_seq - expected_next;
-  assign load_since_start = load_seq - start_seq;
 
   // A link start that is taken leaves a one-cycle bubble behind it, so the next flit is
   // classified against the new expected and start sequences.
@@ -256,11 +255,10 @@ module wcd_peer_rx
 
   always_ff @(posedge flit_clk) begin
     {flit_kind, flit_op, flit_seq, flit_entry, flit_ack, flit_slice, flit_end, flit_restore} <= load_fields;
-    flit_equal <= load_distance == 32'h0;
+    flit_equal <= load_seq == expected;
     flit_behind <= load_distance[31];
-    flit_equal_next <= load_distance_next == 32'h0;
+    flit_equal_next <= load_seq == expected_next;
     flit_behind_next <= load_distance_next[31];
-    flit_current <= ~load_since_start[31];
     flit_shifted <= accept;
   end
 
@@ -299,7 +297,8 @@ module wcd_peer_rx
 
   // An end marker counts only from the handshake of the last link start taken. Earlier ones come
   // back in the partner's replay after a restart that kept its state.
-  assign partner_marker = accept & (flit_op == OP_NONE) & flit_end & flit_current;
+  assign flit_since_start = flit_seq - start_seq;
+  assign partner_marker = accept & (flit_op == OP_NONE) & flit_end & ~flit_since_start[31];
 
   assign ack_valid = consume & handle_as_up;
   assign ack_received = flit_ack;
