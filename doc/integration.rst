@@ -8,25 +8,11 @@ copies of the hardened slice ``wcd_slice``. The ports and registers are
 described in the document "Almond-WCD interface", and the protocol in
 "Almond-WCD specification".
 
-Both levels pass sign-off: the slice on its database of commit bc1665f
-(sign-off run at commit 9ec07b1, signoff 1.6d) and the top on its ECO database
-(sign-off run at commit e6d346f, run record "almond_wcd ECO on the routed top").
-Release 1.0 (commit 4acdb43), built from a clean checkout, has the same
-netlists, views, parasitics and IR results as the databases that the figures
-below come from, so they hold for it too. Commit 2ab858e cuts the top's M9
-supply straps back to the die edge (see Keep-outs). The top rebuilt from its
-floorplan with that change has the same netlist, placement, signal wiring,
-parasitics and ECO edits, and its sign-off gave the same figures (run record
-"Top M9 straps cut back to the die, commit 2ab858e"). Every
-figure below names the run that it comes from. The top's figures come from its
-sign-off run at commit e6d346f on its ECO database, from that database itself,
-or from the own checks on the e6d346f netlists (the top's ECO netlist with the
-slice's of bc1665f). The slice's come from its sign-off runs on the database of
-bc1665f, at that commit (run record "wcd_slice sign-off run after the ECO") and
-at commit 9ec07b1. At the top's final database, sign-off reads the port
-registers of ``core_clk`` at SS from 21.3 ps before to 43.9 ps after the mean
-arrival of 845.2 ps of all its registers (own design figures on the e6d346f
-database), and port skew passes at every corner.
+Both levels pass sign-off on the 73e8aab build: SIGNOFF PASS wcd_slice and
+SIGNOFF PASS almond_wcd (run record "almond_wcd: the 73e8aab build, with the
+kept link start"). Every figure below comes from that build's sign-off runs,
+its ECO database or its own checks, unless it names another run. The slice's
+flow stages are those of the 9c7b47a build, whose slice RTL is the same.
 
 Hand-off views
 ==============
@@ -63,8 +49,8 @@ The make variables ``TOP_HANDOFF_VARIANT`` and ``SLICE_HANDOFF_VARIANT`` (both
 ``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_SLICE_SIGNOFF`` name the sign-off
 folders, and ``HANDOFF_TOP_IR`` and ``HANDOFF_SLICE_IR`` can point a level's
 IR results at a run of the ``ir`` check alone. By default the top's IR results
-are those of its sign-off run at commit e6d346f, which analysed both rails on
-the ECO database with the bump map below. If you change the map, run the check
+are those of its last sign-off run, which analyses both rails on the ECO
+database with the bump map below. If you change the map, run the check
 again into a folder of its own and hand that folder over:
 
 .. code-block:: text
@@ -94,8 +80,7 @@ Outline
 The die is 758.16 x 379.08 um. The notch takes everything east of x 379.08 um
 and north of y 189.54 um, so the L covers 215,552 um2 of its 287,403 um2
 bounding box. These figures and the slots below are read from the top's ECO
-database of commit e6d346f, and have not changed since the run at commit
-1588f2b. The floorplan script (``flow/almond_wcd/outline.tcl``) derives the
+database of the 73e8aab build. The floorplan script (``flow/almond_wcd/outline.tcl``) derives the
 outline from the slice's size of 112 x 175.5 um, with 12 um channels and 4 um
 gaps between slots.
 
@@ -121,8 +106,8 @@ Pins and layers
 ===============
 
 Every signal pin sits on the die edge and is 0.6 um deep and 0.024 um wide
-(0.032 um on M6). The coordinates are read from the top's ECO database of
-commit e6d346f, and have not changed since the run at commit 1588f2b.
+(0.032 um on M6). The coordinates are read from the top's ECO database of the
+73e8aab build, and every pin shape is the same as in the 9c7b47a build.
 
 ===========================  ============================  ====================  ======
 Pins                         Edge                          Span (um)             Layer
@@ -173,9 +158,10 @@ placement inside the block, so you can use it freely. Over the L the block
 uses every layer up to M9, so no chip wiring may cross it, and bumps may sit
 only on the sites of the bump map below. Pins, the M8 and M9 straps and the M6
 straps of the lanes and of the peer port register column reach the die edge.
-In the top's ECO database of commit e6d346f, standard cells sit as close as
-1 um to the outer edges and the notch's west edge, and 0.27 um to the notch's
-south edge. A neighbour must therefore keep its own shapes at least the
+In the top's ECO database of the 73e8aab build, standard cells sit as close
+as 1.03 um to the west, south and east edges and to the notch's west edge, and
+0.27 um to the notch's south edge. Along the north edge only the slices come
+near, 2.08 um from it. A neighbour must therefore keep its own shapes at least the
 layer's spacing from the outline. From commit 2ab858e on, the M9 straps end on
 the south and north die edges. In release 1.0 they run 9 nm past those edges
 (y from -0.009 to 379.089 um), so with release 1.0's GDS count the M9 spacing
@@ -185,7 +171,7 @@ Supply, bumps and power
 =======================
 
 The block has one VDD and one VSS net. Their pins are the M9 straps (121 of
-each net in the top's ECO database of commit e6d346f), and the bumps land on
+each net in the top's ECO database of the 73e8aab build), and the bumps land on
 them. The database also marks the ends of the M8 straps and of some M6 straps at
 the die edge as pins of the same nets. The M9 mesh feeds M8, which feeds the M7
 straps. Over each slice the M7 straps are joined to the slice's M6 supply pins
@@ -218,17 +204,16 @@ slices while the partner streams at full rate), at TT:
 Level  Power      Of which              Drop VDD / VSS  Limit     Drop VDD / VSS  Limit     Result
                                         (1.0 x peak)    (1.0 x)   (1.25 x peak)   (1.25 x)
 =====  =========  ====================  ==============  ========  ==============  ========  ======
-slice  32.09 mW   28.63 mW SRAM and     0.39% / 0.40%   0.6%      0.49% / 0.50%   0.75%     pass
+slice  32.24 mW   28.63 mW SRAM and     0.39% / 0.40%   0.6%      0.49% / 0.50%   0.75%     pass
                   register file
-top    273.45 mW  256.72 mW in the 8    1.56% / 1.32%   1.8%      1.95% / 1.65%   2.25%     pass
-                  slices, 16.73 mW in
+top    275.28 mW  257.94 mW in the 8    1.64% / 1.30%   1.8%      2.04% / 1.63%   2.25%     pass
+                  slices, 17.34 mW in
                   the top's own logic
-sum                                                               2.44% / 2.16%   3%        pass
+sum                                                               2.54% / 2.13%   3%        pass
 =====  =========  ====================  ==============  ========  ==============  ========  ======
 
-The slice's figures come from its sign-off run at commit 9ec07b1 on the
-database of bc1665f, and the top's from its sign-off run at commit e6d346f on
-its ECO database, which analysed both rails with the bump map above. Static
+Both rows come from the sign-off runs of the 73e8aab build, the top's on its
+ECO database with both rails and the bump map above. Static
 drop is linear in current, so the 1.25 x columns are the measured drops
 scaled by 1.25. The specification's 3% at 1.25 times peak power is shared as
 2.25% for the top and 0.75% for the slice, because a slice cell sees the top's
@@ -263,53 +248,28 @@ gives how far the block's own port registers stand from that mean.
 
 .. note::
 
-   The top's rows come from ``scripts/clock_report.tcl`` on the top's final
-   ECO database with sign-off's parasitics of commit e6d346f, one corner a
-   session; the latency is the mean of early and late arrival over all
-   registers of the clock. For ``mgmt_clk`` at TT and FF the spread of all its
-   264 registers is given, which bounds that of its port registers. The slice's
-   rows come from its sign-off run at commit bc1665f.
+   Every row comes from the clock check of the level's sign-off run on the
+   73e8aab build: the mean clock arrival over all registers of the clock
+   (8,352 of ``core_clk`` and 268 of ``mgmt_clk`` at the top, 6,226 in the
+   slice) and the port register farthest from it.
 
 =====  ============  ======  ===============  ====================  ==========
 Level  Clock         Corner  Mean latency     Port registers from   Limit
                              (ps)             the mean (ps)         (ps)
 =====  ============  ======  ===============  ====================  ==========
-top    ``core_clk``  SS      845.2            43.9                  58.8
-top    ``core_clk``  TT      635.4            45.5                  58.8
-top    ``core_clk``  FF      514.9            48.2                  58.8
-top    ``mgmt_clk``  SS      202.3            15.9                  500
-top    ``mgmt_clk``  TT      152.1            13.6 (all registers)  500
-top    ``mgmt_clk``  FF      123.4            11.7 (all registers)  500
-slice  ``core_clk``  SS      299.9            53.9                  58.8
-slice  ``core_clk``  TT      223.3            46.6                  58.8
-slice  ``core_clk``  FF      179.8            42.6                  58.8
+top    ``core_clk``  SS      558.9            21.0                  58.8
+top    ``core_clk``  TT      462.6            20.3                  58.8
+top    ``core_clk``  FF      414.6            20.8                  58.8
+top    ``mgmt_clk``  SS      187.3            6.1                   500
+top    ``mgmt_clk``  TT      142.5            5.3                   500
+top    ``mgmt_clk``  FF      118.7            4.9                   500
+slice  ``core_clk``  SS      292.9            37.9                  58.8
+slice  ``core_clk``  TT      217.0            28.4                  58.8
+slice  ``core_clk``  FF      173.8            23.5                  58.8
 =====  ============  ======  ===============  ====================  ==========
 
 The limit is 5% of the functional period. In shift mode the latencies are the
 same and the limit is 500 ps.
-
-Release 1.1 changes the clock latency
--------------------------------------
-
-Release 1.1 feeds the top's registers and the slices from a common trunk and
-lowers the ``core_clk`` latency. A chip whose tree is balanced to release 1.0
-would clock the block's port registers about 240 ps (SS) to 70 ps (FF) late,
-which takes hold margin from ``host_rsp_*`` and ``peer_tx_*`` at FF and setup
-budget from ``host_cmd_*`` at SS. Your tree must follow the new means. Until
-the release's routed sign-off replaces them, the figures below are estimates
-from the clock tree stage (estimated parasitics, the slice's final views;
-working build of commit ad19f72). On global-route wires the worst hold path
-of that build had its capturing register about 45 ps later at FF than the
-tree stage's mean, so the routed means may come out higher.
-
-======  ================  ================  ======================
-Corner  Release 1.0 (ps)  Release 1.1 (ps)  Port registers from
-                          estimate          the mean (ps)
-======  ================  ================  ======================
-SS      845.2             607.7             -17.2 to +12.5
-TT      635.4             501.4             -12.9 to +10.0
-FF      514.9             446.2             -12.3 to +14.9
-======  ================  ================  ======================
 
 Port timing
 ===========
@@ -370,31 +330,29 @@ Scan
 The block has 36 multiplexed scan chains. ``scan_en`` = 1 selects shift, and
 both clocks then run at 10 ns. The clock gates are transparent while
 ``scan_en`` is high. The lengths come from the scan shift check
-(``make scan-shift-top``) in the own checks on the e6d346f netlists, which
-shifted every chain end to end. They have not changed since the run at commit
-1588f2b.
+(``make scan-shift-top``) in the own checks on the netlists of the 73e8aab
+build, which shifted every chain end to end.
 
 ======================  ======================  =====================  ============
 Chain inputs            Chain outputs           Flops                  Length
 ======================  ======================  =====================  ============
 ``scan_in[4s+2:4s]``    ``scan_out[4s+2:4s]``   slice ``s`` (0 to 7)   1,557 each
 ``scan_in[4s+3]``       ``scan_out[4s+3]``      slice ``s``            1,555
-``scan_in[33:32]``      ``scan_out[33:32]``     top on ``core_clk``    2,567 each
-``scan_in[34]``         ``scan_out[34]``        top on ``core_clk``    2,565
+``scan_in[34:32]``      ``scan_out[34:32]``     top on ``core_clk``    2,662 each
 ``scan_in[35]``         ``scan_out[35]``        top on ``mgmt_clk``    264
 ======================  ======================  =====================  ============
 
-A full load takes 2,567 shift cycles (25.67 us at 10 ns). Every scan flop
+A full load takes 2,662 shift cycles (26.62 us at 10 ns). Every scan flop
 shifts through its QN output, so each flop inverts the data that it passes on.
-Every chain but chain 35 has an odd length and delivers its input inverted.
-Memory BIST is not on the scan chains.
+The slice chains have odd lengths and deliver their input inverted, and the
+top's chains have even lengths and deliver it as shifted in. Memory BIST is
+not on the scan chains.
 
-From release 1.1 the top's chains are reordered after the clock tree so that
-neighbours share a clock leaf, and lockup latches (DLLx1, open while the
-launching leaf's clock is low) sit on shift paths between leaves that would
-otherwise need hold padding. A latch adds no shift cycle, so the lengths above
-stay. The scan shift check passed all 36 chains through 268 such latches on a
-clock tree stage netlist (runs record "almond_wcd with a common clock trunk").
+The top's chains are reordered after the clock tree so that neighbours share a
+clock leaf, and lockup latches (DLLx1, open while the launching leaf's clock is
+low) sit on shift paths between leaves that would otherwise need hold padding.
+A latch adds no shift cycle, so the lengths above count flops only. The 73e8aab
+build has 370 such latches.
 
 Memory BIST
 ===========
@@ -422,7 +380,7 @@ under Register map. To run it:
    reset, and the partner's restore refills the directory, which BIST erased.
 
 At bring-up, set ``CONTROL[0]`` before ``core_rst_n`` is released and the core
-enters maintenance at once. In the own checks on the e6d346f netlists, the BIST
+enters maintenance at once. In the own checks on the 73e8aab build's netlists, the BIST
 check (``make bist-sim``) passed on all 40 macros, and with a stuck-at-1 bit
 planted in mirror bank 1 of slice 5 it reported that macro and no other.
 
@@ -448,6 +406,9 @@ It must:
 * answer link starts with the two-step handshake described in the
   specification under Link start, and repeat its link start until the link is
   up, as this block does every ``RESEND_INTERVAL`` + 2 cycles
+* set the kept bit of its link starts as the specification defines it, and
+  after a partner restart with the kept bit set keep its outstanding records
+  and replay them instead of answering them peer reset
 * accept records only in sequence order and acknowledge them in the ack field
   of its flits
 * send a resend request for the first missing record and repeat it while the

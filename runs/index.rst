@@ -311,3 +311,15 @@ in :doc:`releases`.
      - 0 on both levels (sign-off drc)
      - top 32,305 synthesized cells of its own logic, 37,236 placed
      - top 6,254.1 um2 of cells, 56.9% (sign-off)
+   * - :doc:`almond_wcd_build_73e8aab`
+     - 73e8aab (link protocol change of 6d17ecc; top from synthesis, slice
+       stages of 9c7b47a)
+     - both levels signed off: SIGNOFF PASS wcd_slice (28 passed), SIGNOFF PASS
+       almond_wcd (29 passed); own checks 7 of 8 (top cell area)
+     - slice +80.0, top +13.7 (sign-off)
+     - 0
+     - slice +11.6, top +0.6 at FF (sign-off)
+     - top 0
+     - 0 on both levels (sign-off drc)
+     - top 32,117 synthesized cells of its own logic
+     - top 6,262.5 um2 of cells, 56.9% (sign-off)

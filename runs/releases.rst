@@ -2,10 +2,13 @@
 Releases
 ========
 
-The RTL is frozen at commit 782e590 (declared with commit 5613fbb). Every
+The RTL was frozen at commit 782e590 (declared with commit 5613fbb). Every
 later RTL change needs a reason from a report, a review or a failing test,
-named in its commit message, and there has been none. Coverage runs in CI from
-the freeze on.
+named in its commit message. Since the freeze, commits dfeea23, cbfddb6 and
+11bb7fb repaired five faults found by a verification of the top from its ports,
+6d17ecc changed the link protocol so that a restart no longer empties a mirror
+that the partner may still need, and 73e8aab reshaped the receive classifier's
+equal flags for timing. Coverage runs in CI from the freeze on.
 
 Release 1.0
 ===========
@@ -175,4 +178,7 @@ After the dd27b4e build, commits dfeea23, cbfddb6 and 11bb7fb repaired five
 faults of the top's RTL, so neither release 1.0 nor the release 1.1 working
 builds hold the design as it now stands. Release 1.1's clock job is deferred.
 The first build of the repaired RTL is described in
-:doc:`almond_wcd_build_4bcb7c5`; its slice is signed off and its top is not.
+:doc:`almond_wcd_build_4bcb7c5`, and :doc:`almond_wcd_build_9c7b47a` signed
+off both levels of it. The RTL of 73e8aab, with the link protocol change, is
+built in :doc:`almond_wcd_build_73e8aab`. Both levels of it are signed off, and its
+own checks pass but for the top's cell area against release 1.1's bar.
