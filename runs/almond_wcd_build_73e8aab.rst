@@ -138,6 +138,8 @@ slice setup, hold, power           +80.0, +11.6 ps, 32.242 mW  +80.0, +11.6 ps, 
 =================================  ==========================  ==========================
 
 The top's own power is ``power_mw`` less eight slices of 32.242 mW. The
+synthesized count of the 73e8aab column is sign-off's (the flow's report
+counts 32,117). The
 mutant survivors are renumbered by the changed RTL: 2 (``phase == DONE``
 inverted in ``wcd_resync``, 1 before) and 13 in the full set, 98 in the
 control set (97 before), the same three mutations as before.

@@ -321,5 +321,6 @@ in :doc:`releases`.
      - slice +11.6, top +0.6 at FF (sign-off)
      - top 0
      - 0 on both levels (sign-off drc)
-     - top 32,117 synthesized cells of its own logic
+     - top 32,117 synthesized cells of its own logic (flow report), 37,257
+       placed (sign-off)
      - top 6,262.5 um2 of cells, 56.9% (sign-off)

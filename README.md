@@ -107,8 +107,9 @@ since release 1.0 (runs/releases.rst). `signoff/pending` is empty.
   alone cut 261 um2 at placement with 19 endpoints failing. The flip-flops,
   48% of the area, are the smallest scan flops, and every other gate already
   has its smallest allowed size.
-- The top's own logic synthesizes to 32,117 cells, well over its 17,000-cell
-  estimate, most of it in the commit table.
+- The top's own logic synthesizes to 32,117 cells in the flow's report (32,109
+  in sign-off's count), well over its 17,000-cell estimate, most of it in the
+  commit table.
 - The sign-off bench holds twelve runs, so `ack_head`, `walk_stall` and
   `maintenance_entry` run in its extra bench, which a release does not count,
   and the two-copy bench (`make sim-pair`, both `ARM_STAGES` settings, now
