@@ -324,3 +324,17 @@ in :doc:`releases`.
      - top 32,117 synthesized cells of its own logic (flow report), 37,257
        placed (sign-off)
      - top 6,262.5 um2 of cells, 56.9% (sign-off)
+   * - :doc:`almond_wcd_area_trials`
+     - 2bc17d7 with 4dc5ee6's cell list (xp drive strengths allowed; not
+       committed)
+     - top: clock tree stage, then stopped (area 115.5 um2 under the 73e8aab
+       build, not enough for release 1.1's 5,950 um2); three probes on saved
+       stages
+     - +40.05 at the tree stage (flow report)
+     - 0
+     - +10.03 at the tree stage (flow report)
+     - \-
+     - \-
+     - top 30,942 synthesized cells of its own logic (flow report); 1,816
+       placement repair buffers
+     - top 6,127.7 um2 of cells at the tree stage

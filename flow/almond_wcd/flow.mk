@@ -111,3 +111,25 @@ TOP_ECO_THREADS ?= 14
 top-eco: private TOP_THREADS = $(TOP_ECO_THREADS)
 top-eco: top-final
 	$(call top_stage,eco,$(TOP_STAMPS)/final $(SLICE_VIEWS)/wcd_slice_typical.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_skew.tcl $(TOP_FLOW_DIR)/final_write.tcl $(TOP_ROOT)/flow/common/eco_tools.tcl $(TOP_ROOT)/flow/common/ndr_rules.tcl $(TOP_ROOT)/flow/common/eco_extract.tcl $(TOP_CLOCK_TOOLS) $(TOP_ROOT)/constraints/almond_wcd.sdc,$(TOP_ECO_RUN),../$(TOP_ECO_VARIANT)/6_final.gds)
+
+# Area probes on a saved stage of the top, outside the build and CI
+# AREA_PROBE_SOURCE names the results folder that holds the stage (the top's
+# own by default), and the probe runs on copies of it in a folder of its own,
+# build/area_probe/AREA_PROBE_NAME; see area_probe.tcl for AREA_PROBE and
+# AREA_PROBE_SLEW_MARGIN.
+AREA_PROBE ?= repair
+AREA_PROBE_SLEW_MARGIN ?= 20
+AREA_PROBE_TOP_RESULTS := $(TOP_RESULTS)
+AREA_PROBE_SOURCE ?= $(AREA_PROBE_TOP_RESULTS)
+AREA_PROBE_NAME ?= $(AREA_PROBE)$(if $(filter repair,$(AREA_PROBE)),_$(AREA_PROBE_SLEW_MARGIN))
+AREA_PROBE_WORK = $(TOP_ROOT)/build/area_probe/$(notdir $(AREA_PROBE_NAME))
+AREA_PROBE_FILES = $(if $(filter repair,$(AREA_PROBE)),3_3_place_gp.odb 2_floorplan.sdc,4_cts.odb 4_cts.sdc)
+.PHONY: top-area-probe
+top-area-probe: private TOP_WORK = $(AREA_PROBE_WORK)
+top-area-probe: private TOP_THREADS = 4
+top-area-probe:
+	rm -rf $(AREA_PROBE_WORK)
+	mkdir -p $(AREA_PROBE_WORK)/results/asap7/almond_wcd/base
+	cd $(AREA_PROBE_SOURCE) && cp $(AREA_PROBE_FILES) $(AREA_PROBE_WORK)/results/asap7/almond_wcd/base/
+	$(TOP_ORFS) AREA_PROBE=$(AREA_PROBE) AREA_PROBE_SLEW_MARGIN=$(AREA_PROBE_SLEW_MARGIN) \
+	  RUN_LOG_NAME_STEM=area_probe run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/area_probe.tcl

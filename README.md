@@ -98,15 +98,23 @@ since release 1.0 (runs/releases.rst). `signoff/pending` is empty.
 
 - The top's cell area stays over release 1.1's bar of 5,950 um2, which was set
   before the repairs grew the top's logic from 28,449 to 32,109 synthesized
-  cells: 6,262.5 um2 on the 73e8aab build. Three attempts missed it
-  (runs/almond_wcd_build_73e8aab.rst, and for the first and third the commit
+  cells: 6,262.5 um2 on the 73e8aab build, the best figure. Four attempts
+  missed it (runs/almond_wcd_build_73e8aab.rst and
+  runs/almond_wcd_area_trials.rst, and for the first and third the commit
   message of 4dc5ee6):
   ABC's area script grew synthesis by 171 um2; the platform's xp cells
   allowed in full cut 372 um2 at placement but left the receive classifier
   78 ps short of setup at the clock tree stage; a list of the simpler xp cells
-  alone cut 261 um2 at placement with 19 endpoints failing. The flip-flops,
-  48% of the area, are the smallest scan flops, and every other gate already
-  has its smallest allowed size.
+  alone cut 261 um2 at placement with 19 endpoints failing; and the xp cells
+  on the 73e8aab RTL met the tree stage's timing but cut only 115.5 um2
+  there, since 604 long nets over the Liberty slew limit after global
+  placement took 396 um2 of repair buffers. Probes on saved stages found
+  66 um2 in power recovery into the xp cells and about 0.5 um2 per clock
+  gate that drives its registers without the tree builder's three buffers,
+  at a cost in hold. What limits it: 8,250 scan flip-flops, the smallest of
+  the library, take 48% of the area (full scan is required, and 3,200 of them
+  hold the commit table), and every other gate already has its smallest
+  allowed size.
 - The top's own logic synthesizes to 32,117 cells in the flow's report (32,109
   in sign-off's count), well over its 17,000-cell estimate, most of it in the
   commit table.
