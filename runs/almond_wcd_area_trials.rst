@@ -73,7 +73,30 @@ the Liberty limit itself, not the flow's margin. Two thirds of the violating
 nets span more than 150 um, and more of them are driven by the placer's own
 timing-driven buffers (316) than by xp gates (200). Why the placer leaves
 small buffers on long nets in the xp netlist and not in the other was not
-found; that is where a next attempt would start.
+found.
+
+The placer's buffers are kept because ORFS keeps the changes of each
+timing-driven iteration at any overflow (``keep resizer changes at: 1`` in
+the global placement log). Two more runs, with and without the xp cells, set
+``GPL_KEEP_OVERFLOW = 0`` in the top's configuration (not committed), so that
+the placer's resizing stays virtual and the placement repair buffers the final
+placement alone. They ran at 4 threads (the flow's stages before routing use
+8) and were stopped in their clock tree stage:
+
+=======================================  ===================  ===================
+Figure                                   flow's list          xp cells allowed
+=======================================  ===================  ===================
+Placement repair, placer's buffers       195 slew, 58         1,116 slew, 1,816
+kept (runs above)                        buffers, 5,599.3     buffers, 5,441.5
+                                         um2                  um2
+Placement repair, placer's resizing      854 slew, 4,574      1,529 slew, 6,837
+virtual                                  buffers, 6,130.0     buffers, 5,695.8
+                                         um2                  um2
+=======================================  ===================  ===================
+
+Without the placer's buffers the placement repair buffers far more, so the
+long nets come from the floorplan (the top's logic joins slices hundreds of
+micrometres apart), not from the placer's choice of buffers.
 
 Power recovery with the xp cells on the 73e8aab tree stage
 ==========================================================
@@ -134,7 +157,7 @@ The best signed-off figure stays 6,262.5 um2 (73e8aab build), and the bar of
 specification asks for full scan, and 3,200 of them hold the commit table;
 the other gates are at their smallest allowed sizes; the lighter xp gates,
 the one remaining size step, cost about as much in repair buffers as they
-save in logic.
+save in logic, because the top's logic drives long nets between the slices.
 
 How to repeat
 =============

@@ -328,8 +328,9 @@ in :doc:`releases`.
      - 2bc17d7 with 4dc5ee6's cell list (xp drive strengths allowed; not
        committed)
      - top: clock tree stage, then stopped (area 115.5 um2 under the 73e8aab
-       build, not enough for release 1.1's 5,950 um2); three probes on saved
-       stages
+       build, not enough for release 1.1's 5,950 um2); two runs with the
+       placer's resizing virtual stopped after placement (larger); three
+       probes on saved stages
      - +40.05 at the tree stage (flow report)
      - 0
      - +10.03 at the tree stage (flow report)

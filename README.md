@@ -108,7 +108,8 @@ since release 1.0 (runs/releases.rst). `signoff/pending` is empty.
   alone cut 261 um2 at placement with 19 endpoints failing; and the xp cells
   on the 73e8aab RTL met the tree stage's timing but cut only 115.5 um2
   there, since 604 long nets over the Liberty slew limit after global
-  placement took 396 um2 of repair buffers. Probes on saved stages found
+  placement took 396 um2 of repair buffers (with the placer's resizing kept
+  virtual, the repair added more). Probes on saved stages found
   66 um2 in power recovery into the xp cells and about 0.5 um2 per clock
   gate that drives its registers without the tree builder's three buffers,
   at a cost in hold. What limits it: 8,250 scan flip-flops, the smallest of
