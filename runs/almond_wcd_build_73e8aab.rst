@@ -168,8 +168,12 @@ runs/reports/own_checks_73e8aab.txt: 7 passed, 1 failed.
 Not run
 =======
 
-``signoff run --release`` and a clean-checkout ``make signoff`` were not run.
-The clock reports of ``scripts/clock_report.tcl`` ran on this build, but the
+A clean-checkout ``make signoff`` was not run. ``signoff run --release`` ran
+later on this build's databases, from a working tree of 2bc17d7: SIGNOFF PASS
+wcd_slice (29 passed) and SIGNOFF PASS almond_wcd (30 passed), the release
+bars adding the goals check on each level and the levels check on the top
+(runs/reports/wcd_slice_signoff_release_73e8aab.txt and
+runs/reports/almond_wcd_signoff_release_73e8aab.txt). The clock reports of ``scripts/clock_report.tcl`` ran on this build, but the
 integration notes take the latencies from sign-off's clock check. ``make
 model`` ran before 73e8aab, which changed no protocol rule.
 

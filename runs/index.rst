@@ -339,3 +339,14 @@ in :doc:`releases`.
      - top 30,942 synthesized cells of its own logic (flow report); 1,816
        placement repair buffers
      - top 6,127.7 um2 of cells at the tree stage
+   * - :doc:`almond_wcd_build_73e8aab` (release bars)
+     - 73e8aab build's databases, working tree of 2bc17d7
+     - ``signoff run --release`` on both levels: SIGNOFF PASS wcd_slice (29
+       passed), SIGNOFF PASS almond_wcd (30 passed)
+     - slice +80.0, top +13.7 (sign-off)
+     - 0
+     - slice +11.6, top +0.6 at FF (sign-off)
+     - top 0
+     - 0 on both levels (sign-off drc)
+     - top 32,109 synthesized cells (sign-off)
+     - top 6,262.5 um2 of cells (sign-off)

@@ -180,5 +180,7 @@ builds hold the design as it now stands. Release 1.1's clock job is deferred.
 The first build of the repaired RTL is described in
 :doc:`almond_wcd_build_4bcb7c5`, and :doc:`almond_wcd_build_9c7b47a` signed
 off both levels of it. The RTL of 73e8aab, with the link protocol change, is
-built in :doc:`almond_wcd_build_73e8aab`. Both levels of it are signed off, and its
-own checks pass but for the top's cell area against release 1.1's bar.
+built in :doc:`almond_wcd_build_73e8aab`. Both levels of it are signed off, also
+against the release bars (``signoff run --release``: 29 and 30 passed), and its
+own checks pass but for the top's cell area against release 1.1's bar, which
+the area trials of :doc:`almond_wcd_area_trials` did not reach either.

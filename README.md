@@ -26,7 +26,9 @@ top was laid out again from synthesis and both levels were signed off: SIGNOFF
 PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed), both with
 `--record` (runs/almond_wcd_build_73e8aab.rst). Own checks: 7 of 8 pass; the
 top's design figures fail on cell area against release 1.1's bar. `make
-handoff` wrote 29 files from this build and its GDS check passed 4 of 4. The
+handoff` wrote 29 files from this build and its GDS check passed 4 of 4, and
+its databases later passed `signoff run --release` on both levels (29 and 30
+passed). The
 layout needs no ECO script or metal change outside the flow: the scripted ECO
 (`make top-eco`) is part of it. The figures below come from this build, at
 commit 73e8aab, unless a row says otherwise.
@@ -85,14 +87,15 @@ different designs. Release 1.1's job stays deferred.
 
 | Level | Commit | Signed off by |
 |---|---|---|
-| both, 73e8aab build | 73e8aab | `signoff run --record`: SIGNOFF PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed); own checks 7 of 8 (cell area); `make handoff` 29 files, GDS check 4 of 4 (runs/almond_wcd_build_73e8aab.rst) |
+| both, 73e8aab build | 73e8aab | `signoff run --record`: SIGNOFF PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed); own checks 7 of 8 (cell area); `make handoff` 29 files, GDS check 4 of 4 (runs/almond_wcd_build_73e8aab.rst); later `signoff run --release` on the same databases: SIGNOFF PASS wcd_slice (29 passed) and SIGNOFF PASS almond_wcd (30 passed) (runs/reports/*_signoff_release_73e8aab.txt) |
 | both, 9c7b47a build | 9c7b47a, configuration 0bb3402 | `make signoff RECORD=1` from an empty build folder: SIGNOFF PASS on both levels (28 and 29 passed); own checks 7 of 8 |
 | both (release 1.0) | 4acdb43 | clean checkout: `make signoff` SIGNOFF PASS on the slice (29 passed) and the top (30 passed), own checks 8 of 8, `signoff run --release` PASS on each level |
 
 The 73e8aab build ran the steps of `make signoff` by hand (stage times in
 runs/reports/stage_times_73e8aab.tsv), after two stopped top runs (its
-record). No clean-checkout run and no `signoff run --release` have been made
-since release 1.0 (runs/releases.rst). `signoff/pending` is empty.
+record). Its databases then passed `signoff run --release` on both levels. No
+clean-checkout run has been made since release 1.0 (runs/releases.rst).
+`signoff/pending` is empty.
 
 ## Open
 
