@@ -28,9 +28,8 @@ PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed), both with
 top's design figures fail on cell area against release 1.1's bar. `make
 handoff` wrote 29 files from this build and its GDS check passed 4 of 4, and
 its databases later passed `signoff run --release` on both levels (29 and 30
-passed). The
-layout needs no ECO script or metal change outside the flow: the scripted ECO
-(`make top-eco`) is part of it. The figures below come from this build, at
+passed). The layout needs no ECO script or metal change outside the flow: the
+scripted ECO (`make top-eco`) is part of it. The figures below come from this build, at
 commit 73e8aab, unless a row says otherwise.
 
 ## Targets and results
