@@ -126,27 +126,32 @@ leaf buffers: a commit table entry's outcome gate drives three BUFx8 for two
 to four registers, and its field gate three BUFx8 for 23. The gated subtrees
 hold 1,063 BUFx8 and 112 BUFx12 (212 um2) at the xp run's tree stage. The
 collapse probe (``AREA_PROBE=collapse``) connects the registers of each gate
-whose subtree holds only the tree builder's buffers and at most 40 registers
-to the gate itself, sized ICGx2 or ICGx3, and removes the buffers. On the xp
-run's tree stage:
+whose subtree holds only the tree builder's buffers and dummy loads and at
+most 40 registers to the gate itself, sized ICGx2 or ICGx3, removes the
+buffers and dummy loads, and then repairs hold to 10 ps as the tree stage
+does. On the xp run's tree stage, without the change
+(``AREA_PROBE_COLLAPSE=0``) and with it:
 
 .. code-block:: text
 
    area_probe collapse: before, 6127.7 um2, setup 38.46 ps, hold -1.14 ps
-   area_probe collapse: 98 gates left, a INVx3 named clkloadN in the subtree
-   area_probe collapse: 128 gates left, no tree buffer
-   area_probe collapse: 30 gates left, a BUFx8 named clkloadN in the subtree
-   area_probe collapse: 9 gates left, a BUFx12 named clkgateN in the subtree
-   area_probe collapse: 145 gates drive their registers, 435 buffers removed, 6054.0 um2, setup 38.46 ps, hold -21.16 ps
+   area_probe collapse: 0 gates drive their registers, 0 buffers and dummy loads removed, 6127.7 um2, setup 38.46 ps, hold -1.14 ps
+   area_probe collapse: after hold repair, 4 cells added, 6128.1 um2, setup 38.46 ps, hold 10.03 ps
 
-(Four more lines list 20 gates left for other dummy loads.) The 145 gates gave
-73.7 um2, about 0.51 um2 each. Their registers now come two buffer stages
-earlier than the rest, and hold fell from -1.1 to -21.2 ps before any repair,
-so hold repair would pay part of the saving back in delay cells of 0.10 um2
-each. The 148 gates with a dummy load in the subtree would give at most about
-75 um2 more. With the xp run's tree stage, both together stay near
-5,980 um2 before hold repair and before the growth to sign-off, so the
-change was not carried into a run.
+   area_probe collapse: before, 6127.7 um2, setup 38.46 ps, hold -1.14 ps
+   area_probe collapse: 26 gates left, over 40 registers
+   area_probe collapse: 128 gates left, no tree buffer
+   area_probe collapse: 9 gates left, a BUFx12 named clkgateN in the subtree
+   area_probe collapse: 267 gates drive their registers, 939 buffers and dummy loads removed, 5979.7 um2, setup 38.46 ps, hold -21.16 ps
+   area_probe collapse: after hold repair, 312 cells added, 6011.6 um2, setup 3.91 ps, hold 10.03 ps
+
+The 267 gates gave 148.0 um2, and their registers then came two buffer stages
+earlier than the rest: hold fell to -21.2 ps, and its repair took back 31.9
+um2 in 312 delay cells and 34.6 ps of setup, which the tree stage's 40 ps
+setup target would have to buy back again. Net of hold repair the change is
+116.5 um2. With the xp cells that is about 6,012 um2 at the tree stage before
+any setup repair and before the 19 um2 that the 73e8aab build grew to
+sign-off, still over 5,950 um2, so it was not carried into a run.
 
 Result
 ======
@@ -170,6 +175,7 @@ The xp run: revert e63970d on 73e8aab and run the top's stages through
    make top-area-probe AREA_PROBE=repair AREA_PROBE_SLEW_MARGIN=20 AREA_PROBE_SOURCE=<xp run results>
    make top-area-probe AREA_PROBE=repair AREA_PROBE_SLEW_MARGIN=20 AREA_PROBE_NAME=repair_base
    make top-area-probe AREA_PROBE=recover
+   make top-area-probe AREA_PROBE=collapse AREA_PROBE_COLLAPSE=0 AREA_PROBE_SOURCE=<xp run results>
    make top-area-probe AREA_PROBE=collapse AREA_PROBE_SOURCE=<xp run results>
 
 where ``<xp run results>`` is the xp run's ``results/asap7/almond_wcd/base``

@@ -10,7 +10,9 @@
 #   recover  - repair_timing -recover_power 100 on 4_cts.odb with the xp drive
 #              strengths freed, at a setup margin of 40 ps
 #   collapse - on 4_cts.odb, each clock gate whose subtree holds only the tree
-#              builder's buffers and at most 40 registers drives them itself
+#              builder's buffers and dummy loads and at most 40 registers
+#              drives them itself (none with AREA_PROBE_COLLAPSE=0), then
+#              hold is repaired to 10 ps
 # Cell area counts the classes that scripts/design_figures.tcl counts. The
 # probes estimate parasitics from placement with the platform's layer values
 # and the clock on M5, so their slacks compare with one another, not with the
@@ -135,7 +137,7 @@ if {$probe eq "collapse"} {
   set reasons {}
   set collapsed 0
   set removed 0
-  foreach inst [$block getInsts] {
+  foreach inst [expr {$::env(AREA_PROBE_COLLAPSE) ? [$block getInsts] : {}}] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set out NULL
     foreach iterm [$inst getITerms] {
@@ -159,6 +161,9 @@ if {$probe eq "collapse"} {
           foreach output [$load getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
           }
+        } elseif {[regexp {^(BUF|INV)} $cell] && [string match clkload* [$load getName]]} {
+          # A dummy load balances the branches that go with the buffers
+          lappend buffers $load
         } elseif {[regexp {^(BUF|INV|ICG)} $cell]} {
           set reason "a [regsub {_ASAP7_75t_.*} $cell {}] named [regsub -all {[0-9]+} [$load getName] N] in the subtree"
           break
@@ -194,5 +199,10 @@ if {$probe eq "collapse"} {
   dict for {reason count} $reasons { puts "area_probe collapse: $count gates left, $reason" }
   detailed_placement
   estimate_parasitics -placement
-  puts "area_probe collapse: $collapsed gates drive their registers, $removed buffers removed, [cell_area] um2, [slacks]"
+  puts "area_probe collapse: $collapsed gates drive their registers, $removed buffers and dummy loads removed, [cell_area] um2, [slacks]"
+  # Repair hold as the tree stage does, to its 10 ps, and count the delay cells
+  set before [llength [$block getInsts]]
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin 10 -setup_margin 0
+  puts "area_probe collapse: after hold repair, [expr {[llength [$block getInsts]] - $before}] cells added, [cell_area] um2, [slacks]"
 }

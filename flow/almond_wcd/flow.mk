@@ -119,9 +119,10 @@ top-eco: top-final
 # AREA_PROBE_SLEW_MARGIN.
 AREA_PROBE ?= repair
 AREA_PROBE_SLEW_MARGIN ?= 20
+AREA_PROBE_COLLAPSE ?= 1
 AREA_PROBE_TOP_RESULTS := $(TOP_RESULTS)
 AREA_PROBE_SOURCE ?= $(AREA_PROBE_TOP_RESULTS)
-AREA_PROBE_NAME ?= $(AREA_PROBE)$(if $(filter repair,$(AREA_PROBE)),_$(AREA_PROBE_SLEW_MARGIN))
+AREA_PROBE_NAME ?= $(AREA_PROBE)$(if $(filter repair,$(AREA_PROBE)),_$(AREA_PROBE_SLEW_MARGIN))$(if $(filter collapse,$(AREA_PROBE)),_$(AREA_PROBE_COLLAPSE))
 AREA_PROBE_WORK = $(TOP_ROOT)/build/area_probe/$(notdir $(AREA_PROBE_NAME))
 AREA_PROBE_FILES = $(if $(filter repair,$(AREA_PROBE)),3_3_place_gp.odb 2_floorplan.sdc,4_cts.odb 4_cts.sdc)
 .PHONY: top-area-probe
@@ -131,5 +132,5 @@ top-area-probe:
 	rm -rf $(AREA_PROBE_WORK)
 	mkdir -p $(AREA_PROBE_WORK)/results/asap7/almond_wcd/base
 	cd $(AREA_PROBE_SOURCE) && cp $(AREA_PROBE_FILES) $(AREA_PROBE_WORK)/results/asap7/almond_wcd/base/
-	$(TOP_ORFS) AREA_PROBE=$(AREA_PROBE) AREA_PROBE_SLEW_MARGIN=$(AREA_PROBE_SLEW_MARGIN) \
+	$(TOP_ORFS) AREA_PROBE=$(AREA_PROBE) AREA_PROBE_SLEW_MARGIN=$(AREA_PROBE_SLEW_MARGIN) AREA_PROBE_COLLAPSE=$(AREA_PROBE_COLLAPSE) \
 	  RUN_LOG_NAME_STEM=area_probe run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/area_probe.tcl

@@ -112,9 +112,9 @@ clean-checkout run has been made since release 1.0 (runs/releases.rst).
   there, since 604 long nets over the Liberty slew limit after global
   placement took 396 um2 of repair buffers (with the placer's resizing kept
   virtual, the repair added more). Probes on saved stages found
-  66 um2 in power recovery into the xp cells and about 0.5 um2 per clock
-  gate that drives its registers without the tree builder's three buffers,
-  at a cost in hold. What limits it: 8,250 scan flip-flops, the smallest of
+  66 um2 in power recovery into the xp cells (with 4,685 new slew
+  violations), and 116.5 um2 net of hold repair, at 34.6 ps of setup, in 267
+  clock gates that drive their registers without the tree builder's buffers. What limits it: 8,250 scan flip-flops, the smallest of
   the library, take 48% of the area (full scan is required, and 3,200 of them
   hold the commit table), and every other gate already has its smallest
   allowed size.
