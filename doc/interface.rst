@@ -85,10 +85,17 @@ clear that follows it, and in maintenance.
 Peer receive port
 -----------------
 
-``peer_rx_ready`` is low during a core reset, while any slice has
-``clear_busy`` high (the bank clear after a reset, and BIST with its clear), and
-while the record at the head cannot be passed to its slice. Otherwise a flit is
-taken every cycle. In DOWN and in maintenance flits are taken and dropped.
+``peer_rx_ready`` is low during a core reset and while any slice has
+``clear_busy`` high (the bank clear after a reset, and BIST with its clear).
+A record at the head that cannot be passed to its slice is held there, and up
+to four more flits are still taken behind it, into a spare register, the CRC
+stage and two port slots. ``peer_rx_ready`` stays low from the fourth until
+the head moves on, and while the places fill it may fall for single cycles.
+With a flit offered every cycle, four are taken and ``peer_rx_ready`` falls two
+cycles after the record reaches the head. The flits behind a held record take
+effect only after it: their acks and resend requests, and the acks for their
+records. Otherwise a flit is taken every cycle. In DOWN and in maintenance
+flits are taken and dropped.
 
 Register port
 -------------

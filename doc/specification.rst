@@ -330,8 +330,18 @@ These rules hold during a replay:
   and the replay has its own response register, so a walk response that waits
   to be taken never blocks a replay read. A replay read does wait for a walk
   request already granted to its slice, until the slice has scanned its
-  buckets to the next valid way. The scan peeks one bucket a cycle, so a scan
-  of all 512 buckets holds the replay read for up to about 520 cycles.
+  buckets to the next valid way. The scan keeps at most three bucket peeks in
+  flight and each takes four cycles, so it covers three buckets every four
+  cycles. A walk request that scans all 512 buckets peeks for about 683
+  cycles, and with its request and its four beats holds its slice for about
+  695 cycles from its grant to its last beat (697 with ``ARM_STAGES`` = 1). A
+  replay read that reaches the slice just after that grant waits for all of
+  it, and the first replayed record then leaves ``peer_tx`` up to about 715
+  cycles (720) after the resend request, against 21 (23) without the wait. A
+  restart that keeps records outstanding usually meets this wait in part or
+  in full, because with the kept bit its replay starts while the restore
+  walk's first requests scan their slices, and a slice whose mirror bank holds
+  no way is scanned to its end.
 
 The replay starts at the oldest unacknowledged record even when acknowledged
 entries ahead of it still wait for the response port. A walk over the commit

@@ -5,7 +5,7 @@ almond_wcd: area trials on the 73e8aab RTL
 The top's design figures fail cell area on the signed-off 73e8aab build:
 6,262.5 um2 of standard cells against release 1.1's bar of 5,950 um2
 (:doc:`almond_wcd_build_73e8aab`). Three attempts before this record missed
-it (the README's open items). This record holds a fourth: one flow run, stopped
+it (next section). This record holds a fourth: one flow run, stopped
 after its clock tree stage, and three probes on saved stages with
 ``flow/almond_wcd/area_probe.tcl`` (``make top-area-probe``). None comes near
 enough to 5,950 um2 to be worth a routed run, so the flow is unchanged and the
@@ -13,6 +13,18 @@ enough to 5,950 um2 to be worth a routed run, so the flow is unchanged and the
 
 Every area below counts the cell classes that ``scripts/design_figures.tcl``
 counts (standard cells without fill, decap and taps).
+
+Earlier attempts
+================
+
+* ``ABC_AREA=1`` (ABC's area script) grew synthesis by 171 um2, on the 9c7b47a
+  RTL (commit message of 4dc5ee6).
+* The platform's xp drive strengths allowed in full cut 372 um2 at placement
+  on the 9c7b47a RTL (commit message of 4dc5ee6). On the 6d17ecc RTL they left
+  the receive classifier 78 ps short of setup at the clock tree stage, and the
+  run was stopped in global route (:doc:`almond_wcd_build_73e8aab`).
+* A list of the simpler xp cells alone cut 261 um2 at placement with 19
+  endpoints failing setup (commit message of 4dc5ee6).
 
 The xp drive strengths on the 73e8aab RTL
 =========================================

@@ -11,26 +11,16 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 
 ![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco_73e8aab.png)
 
-**Status.** Commit 6d17ecc closed the last window in which a single core
-reset could lose acknowledged data. A side that left maintenance without BIST
-emptied each mirror way that its restore walk sent, so a core reset of the
-partner before the partner's resync had refilled that mirror lost the ways
-already sent. Link starts now carry a kept bit, the partner replays the
-records that the returning side dropped instead of answering them peer reset,
-and no restore walk empties its mirror. The link model restarts either side
-at any step of the first restart's walks and passes, and the pair bench's
-`restore_window` and `resync_window` runs fail on the old RTL and pass on the
-new. Commit 73e8aab then took a carry chain off the receive classifier's equal
-flags, which the new RTL had left 68 ps short at global route. On that RTL the
-top was laid out again from synthesis and both levels were signed off: SIGNOFF
-PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed), both with
-`--record` (runs/almond_wcd_build_73e8aab.rst). Own checks: 7 of 8 pass; the
-top's design figures fail on cell area against release 1.1's bar. `make
-handoff` wrote 29 files from this build and its GDS check passed 4 of 4, and
-its databases later passed `signoff run --release` on both levels (29 and 30
-passed). The layout needs no ECO script or metal change outside the flow: the
-scripted ECO (`make top-eco`) is part of it. The figures below come from this build, at
-commit 73e8aab, unless a row says otherwise.
+**Status.** Both levels of the build from commit 73e8aab are signed off:
+SIGNOFF PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed)
+with `signoff run --record`, and SIGNOFF PASS on both levels (29 and 30 passed)
+with `signoff run --release` on the same databases. The project's own checks
+pass 7 of 8: the top's design figures fail on cell area, 6,262.5 um2 against
+release 1.1's bar of 5,950 um2, 312.5 um2 (5.3%) over. `make handoff` wrote 29
+files from this build, and its GDS check passed 4 of 4. The scripted ECO
+(`make top-eco`) is part of the flow, and the layout has no change outside it.
+The design and the flow's stages are as at 73e8aab, and the figures below come
+from that build unless a row says otherwise.
 
 ## Targets and results
 
@@ -61,100 +51,78 @@ runs/reports/almond_wcd_signoff_73e8aab.txt) and own checks
 | Flat timing, both modes, SS and FF | func SS setup +13.7 / hold +16.5 ps; func FF setup +325.2 / hold +0.6 ps; shift SS hold +17.1 ps; shift FF hold +9.1 ps | own check, 73e8aab | met |
 | DRC, LVS | pass on both levels (top: 0 markers judged; 411,371 markers in rules that stock blocks break too are not judged) | sign-off, 73e8aab | met |
 
-Release 1.1 targets (deferred). The dd27b4e column is the working build from
-the RTL before the repairs (not signed off; runs/almond_wcd_build_dd27b4e.rst),
-and the last column the signed-off 73e8aab build, whose flow carries release
-1.1's clock trunk:
+Release 1.1 targets (deferred), against release 1.0's figures where a target
+refers to them:
 
-| Target of release 1.1 | Release 1.0 | dd27b4e build | 73e8aab build |
-|---|---|---|---|
-| Top hold (delay) cells, at most 2,000 | 7,711 | 990 | 1,129, met |
-| Top clock cells, not more than 2,414 | 2,414 | 2,041 | 2,185, met |
-| Clock power at TT, not more than 5.92 mW | 5.92 mW | 5.399 mW | 6.294 mW, missed |
-| Top `cell_area_um2`, at most 5,950 | 6,406.9 | 5,741.1 | 6,262.5, missed (Open) |
-| Top's own power, less than 16.73 mW | 16.73 mW | 16.10 mW | 17.34 mW, missed |
-| `core_clk` mean latency at SS, at most 700 ps | 845.2 ps | 536.1 ps | 558.9 ps, met |
-| Hold at FF, setup at SS, not less than +1.1 / +8.8 ps | +1.1 / +8.8 ps | +1.85 / +46.0 ps | +0.6 / +13.7 ps, hold missed |
-| IR drop at the top, 1.8% | 1.56% | 1.518% | 1.636%, met |
-| Clock-pin slew at TT, 60 ps | met | 68.9 ps on 23 pins of one leaf | 41.6 ps, met |
-| One clean `make signoff`, then `make handoff`, under 6 hours | about 9 hours | not run | not run |
+| Target of release 1.1 | Release 1.0 | 73e8aab build |
+|---|---|---|
+| Top hold (delay) cells, at most 2,000 | 7,711 | 1,129, met |
+| Top clock cells, not more than 2,414 | 2,414 | 2,185, met |
+| Clock power at TT, not more than 5.92 mW | 5.92 mW | 6.294 mW, missed |
+| Top `cell_area_um2`, at most 5,950 | 6,406.9 | 6,262.5, missed (Open) |
+| Top's own power, less than 16.73 mW | 16.73 mW | 17.34 mW, missed |
+| `core_clk` mean latency at SS, at most 700 ps | 845.2 ps | 558.9 ps, met |
+| Hold at FF, setup at SS, not less than +1.1 / +8.8 ps | +1.1 / +8.8 ps | +0.6 / +13.7 ps, hold missed |
+| IR drop at the top, 1.8% | 1.56% | 1.636%, met |
+| Clock-pin slew at TT, 60 ps | met | 41.6 ps, met |
+| One clean `make signoff`, then `make handoff`, under 6 hours | about 9 hours | not run |
 
-The repairs since dd27b4e added logic, so the power and area rows compare
-different designs. Release 1.1's job stays deferred.
+The top's logic is larger than at release 1.0 (32,109 synthesized cells
+against 28,449), so the power and area rows compare different designs.
 
 ## Sign-off
 
 | Level | Commit | Signed off by |
 |---|---|---|
-| both, 73e8aab build | 73e8aab | `signoff run --record`: SIGNOFF PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed); own checks 7 of 8 (cell area); `make handoff` 29 files, GDS check 4 of 4 (runs/almond_wcd_build_73e8aab.rst); later `signoff run --release` on the same databases: SIGNOFF PASS wcd_slice (29 passed) and SIGNOFF PASS almond_wcd (30 passed) (runs/reports/*_signoff_release_73e8aab.txt) |
-| both, 9c7b47a build | 9c7b47a, configuration 0bb3402 | `make signoff RECORD=1` from an empty build folder: SIGNOFF PASS on both levels (28 and 29 passed); own checks 7 of 8 |
+| both, 73e8aab build | 73e8aab | `signoff run --record`: SIGNOFF PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed); `signoff run --release`: SIGNOFF PASS wcd_slice (29 passed) and SIGNOFF PASS almond_wcd (30 passed); own checks 7 of 8 (cell area); `make handoff` 29 files, GDS check 4 of 4 (runs/almond_wcd_build_73e8aab.rst, runs/reports/) |
 | both (release 1.0) | 4acdb43 | clean checkout: `make signoff` SIGNOFF PASS on the slice (29 passed) and the top (30 passed), own checks 8 of 8, `signoff run --release` PASS on each level |
 
 The 73e8aab build ran the steps of `make signoff` by hand (stage times in
-runs/reports/stage_times_73e8aab.tsv), after two stopped top runs (its
-record). Its databases then passed `signoff run --release` on both levels. No
-clean-checkout run has been made since release 1.0 (runs/releases.rst).
-`signoff/pending` is empty.
+runs/reports/stage_times_73e8aab.tsv), not from a clean checkout.
+`signoff/pending` is empty. Earlier builds and releases are listed in
+runs/releases.rst.
 
 ## Open
 
-- The top's cell area stays over release 1.1's bar of 5,950 um2, which was set
-  before the repairs grew the top's logic from 28,449 to 32,109 synthesized
-  cells: 6,262.5 um2 on the 73e8aab build, the best figure. Four attempts
-  missed it (runs/almond_wcd_build_73e8aab.rst and
-  runs/almond_wcd_area_trials.rst, and for the first and third the commit
-  message of 4dc5ee6):
-  ABC's area script grew synthesis by 171 um2; the platform's xp cells
-  allowed in full cut 372 um2 at placement but left the receive classifier
-  78 ps short of setup at the clock tree stage; a list of the simpler xp cells
-  alone cut 261 um2 at placement with 19 endpoints failing; and the xp cells
-  on the 73e8aab RTL met the tree stage's timing but cut only 115.5 um2
-  there, since 604 long nets over the Liberty slew limit after global
-  placement took 396 um2 of repair buffers (with the placer's resizing kept
-  virtual, the repair added more). Probes on saved stages found
-  66 um2 in power recovery into the xp cells (with 4,685 new slew
-  violations), and 116.5 um2 net of hold repair, at 34.6 ps of setup, in 267
-  clock gates that drive their registers without the tree builder's buffers. What limits it: 8,250 scan flip-flops, the smallest of
-  the library, take 48% of the area (full scan is required, and 3,200 of them
-  hold the commit table), and every other gate already has its smallest
-  allowed size.
+- The top's cell area is 6,262.5 um2, 312.5 um2 over release 1.1's bar of
+  5,950 um2, which was set for a top of 28,449 synthesized cells; the top now
+  has 32,109. The 8,250 scan flip-flops, the library's smallest, take 48% of
+  it (full scan is required, and 3,200 of them hold the commit table), and
+  every other gate has its smallest allowed size. Four trials missed the bar;
+  they and what each gained are in runs/almond_wcd_area_trials.rst.
 - The top's own logic synthesizes to 32,117 cells in the flow's report (32,109
   in sign-off's count), well over its 17,000-cell estimate, most of it in the
   commit table.
+- Release 1.1 (a common clock trunk and scan order by clock leaf) is deferred:
+  its clock power, the top's own power, cell area and hold at FF miss the
+  table above.
+- No clean-checkout `make signoff` has been made since release 1.0.
+- Hold at FF is +0.6 ps, below release 1.0's +1.1 ps that release 1.1 asks
+  not to lose. It meets the specification.
 - The sign-off bench holds twelve runs, so `ack_head`, `walk_stall` and
   `maintenance_entry` run in its extra bench, which a release does not count,
-  and the two-copy bench (`make sim-pair`, both `ARM_STAGES` settings, now
-  with `restore_window` and `resync_window`) runs only in CI. `make sim`
-  takes about 42 s for all 33 runs on an idle machine, an estimate scaled from
-  a loaded run; sign-off advises 40 s for its own twelve.
+  and the two-copy bench (`make sim-pair`, both `ARM_STAGES` settings) runs
+  only in CI. `make sim` takes about 42 s for all 33 runs on an idle machine,
+  an estimate scaled from a loaded run; sign-off advises 40 s for its own
+  twelve.
 - `wcd_window` (252 s) and `wcd_link_two_updates` (214 s) ran close to the
   models' 300 s limit, two models at a time on a loaded machine. The
   second-failure run holds one host update, on A only, to stay inside the
   limit, and leaves out a core reset or BIST of a side while the partner's
   mirror is still empty from the partner's own, a double loss that no
   protocol restores (document "Protocol models").
-- Release 1.1 (a common clock trunk and scan order by clock leaf) is
-  deferred. Its dd27b4e build failed clock-pin slew alone (68.9 ps against
-  60 ps at TT on one split leaf), and the split fix of commit a79373a is in
-  the flow that builds the repaired top.
-- No clean-checkout `make signoff` has been made since release 1.0. The
-  73e8aab build ran its steps by hand on the slice stages of the 9c7b47a build.
-- Mutants 2, 13 and 98 survive the top's function checks on 73e8aab (1, 13
-  and 97 before the RTL change renumbered the same mutations), since the
-  bench cannot see inside the design. `make formal` proves that mutant 2
-  changes no output of `wcd_resync`, and `make formal-mutants` fails the
-  rules that 13 and 98 break.
-- Hold at FF is +0.6 ps after the ECO, below release 1.0's +1.1 ps that
-  release 1.1 asks not to lose. It meets the specification.
+- Mutants 2, 13 and 98 survive the top's function checks, since the bench
+  cannot see inside the design. `make formal` proves that mutant 2 changes no
+  output of `wcd_resync`, and `make formal-mutants` fails the rules that 13
+  and 98 break.
 - The tree stage's go lines, the skew step's own-mean reference, the
   duplicated tails of the tree hooks and ECO scripts, and release 1.0's M9
-  overhang stand as before (runs/almond_wcd_build_dd27b4e.rst). The two
-  benches also repeat their register map and watchdog, and the pair bench
-  accepts peer reset for a command already acknowledged when the other
-  side's core is reset.
+  overhang are open (runs/almond_wcd_build_dd27b4e.rst). The two benches
+  repeat their register map and watchdog, and the pair bench accepts peer
+  reset for a command already acknowledged when the other side's core is
+  reset.
 
-The history of runs and releases is in `runs/index.rst` and
-`runs/releases.rst`.
+Runs and releases are listed in `runs/index.rst` and `runs/releases.rst`.
 
 ## What you need
 
