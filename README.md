@@ -52,7 +52,8 @@ runs/reports/almond_wcd_signoff_73e8aab.txt) and own checks
 | DRC, LVS | pass on both levels (top: 0 markers judged; 411,371 markers in rules that stock blocks break too are not judged) | sign-off, 73e8aab | met |
 
 Release 1.1 targets (deferred), against release 1.0's figures where a target
-refers to them:
+refers to them. The 73e8aab column comes from that build's record
+(runs/almond_wcd_build_73e8aab.rst) and own checks:
 
 | Target of release 1.1 | Release 1.0 | 73e8aab build |
 |---|---|---|
