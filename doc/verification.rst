@@ -68,8 +68,12 @@ sequence of link starts and resend requests, and for records:
 
 * new records in sequence order with no gap, each matching its command (op 0
   and a zero entry for a malformed one)
-* replayed records equal to what was first sent under that sequence, in
-  increasing order, with no new record until the replay reaches the newest one
+* replayed records equal to what was first sent under that sequence, with no
+  new record until the replay reaches the newest one. A replayed record that
+  does not follow the one before it is counted as the start of another replay
+  and is not an error, so the order of replayed records, and a replay that goes
+  on after a partner restart, are checked only by the ``ack_head`` case
+  ``restart_during_replay``
 * after each entry to UP, the restore records (every way of the design's
   mirror, none twice, before the end marker). A way that a replayed partner
   record changes during the restore may be sent as it was, as it became, or
@@ -280,7 +284,7 @@ murphi             The link model's counterexamples, one after the other, as far
                    cases' nearest pattern on slice 0, a partner restart that walks
                    both of its windows, and replays that reach records still
                    queued in a slice's update FIFO.
-ack_head           Nine cases, each from a bring-up of its own. In
+ack_head           Ten cases, each from a bring-up of its own. In
                    ``ack_head_timeout``, with ``ACK_TIMEOUT`` at 200, 60 commands
                    are acknowledged while ``host_rsp_ready`` stays low, and the
                    partner drops the 10 records that follow. The host then takes
@@ -311,7 +315,18 @@ ack_head           Nine cases, each from a bring-up of its own. In
                    of a full commit table, so every entry must be marked and
                    every response answer peer reset. The host takes the
                    responses before the design is back in service, because
-                   its restore needs free entries.
+                   its restore needs free entries. In ``restart_during_replay``
+                   the partner restarts while a replay holds its first record
+                   behind a low ``peer_tx_ready``, once by a core reset and
+                   once by maintenance without BIST, and its core is reset
+                   again while a replay after a kept restart waits for its log
+                   read behind the restore walk. A restart drops any pending
+                   replay, so after a core reset no record older than the
+                   design's answering link start may leave again and its
+                   command must answer peer reset. After a kept restart those
+                   records may come back only by a replay that a resend
+                   request or ``ACK_TIMEOUT`` starts, in increasing order from
+                   the oldest unacknowledged one.
 walk_stall         About 450 ways in each directory, then three partner core
                    resets. In each, one record of the design's walk reaches the
                    partner with a bad CRC: the 40th restore record, answered by
