@@ -25,9 +25,10 @@ Make target             What it checks
                         macros, and reports exactly the macro with a planted fault.
 ``flat-timing``         Setup and hold slack of both levels flat, in the func and
                         shift modes at the slow and fast corners.
-``design-figures-*``    Vt mix, slice utilization, top channel widths and the
-                        host-to-peer register stages, with the port register
-                        skew as a figure.
+``design-figures-*``    Vt mix, slice utilization, top channel widths, the
+                        host-to-peer register stages and, for the top, release
+                        1.1's hold cells, clock cells, cell area and clock
+                        latency, with the port register skew as a figure.
 ``own-checks``          All of the above. It runs every check and then fails if
                         any one failed.
 ``reset-sim-rtl``       Both reset simulations on the RTL.
@@ -174,7 +175,22 @@ Port register skew  Reported, not judged. Registers whose D input or output
                     ``clocks`` check judges this skew.
 Latency             Top only. The fewest register stages on any path from
                     ``host_cmd_data`` to ``peer_tx_data``, at most 11.
+Hold cells          Top only. Cells that hold repair inserted (named
+                    ``hold*``, in the flow and in the ECO), at most 2,000.
+Clock cells         Top only. Buffers, inverters and delay cells reached from
+                    ``core_clk`` or ``mgmt_clk`` through the tree, dummy loads
+                    included, at most 2,414. Clock gates count as logic.
+Cell area           Top only. Standard cells without fill, decap and taps,
+                    at most 5,950 um2.
+Clock latency       Top only. Mean ``core_clk`` arrival at the registers at
+                    SS, at most 700 ps, judged on sign-off's SS parasitics
+                    only.
 ==================  ==========================================================
+
+The last four are release 1.1's targets and are judged on every run. The top
+of the current build misses the cell area (see the README's open items), so
+``design-figures-top``, ``own-checks`` and ``make signoff`` fail, and ``make``
+exits with status 2, even when both levels are SIGNOFF PASS.
 
 The port budgets in both SDC files count from the mean clock arrival of all
 registers on the clock, so that mean is the reference for the skew, and not the
