@@ -174,6 +174,16 @@ in :doc:`releases`.
      - 0 router markers after tries 3 to 5 (1,753 after try 1)
      - 40,204 + 160 and 26 edited, 14 swapped to SLVT
      - unchanged
+   * - :doc:`clean_run_62400c2`
+     - 62400c2 (clean checkout, empty build folder)
+     - both levels signed off and own checks (SIGNOFF PASS slice; top FAIL on rtl; own checks 6 of 8)
+     - +13.7
+     - \-
+     - +0.6 at FF
+     - \-
+     - drc passes; 1,468 router violations after the top ECO
+     - 32,109 synthesized
+     - cell area 6,262.5 um2
    * - :doc:`clean_run_1f05607`
      - 1f05607 (clean checkout, empty build folder)
      - top final (stopped at the start of the top ECO)

@@ -22,6 +22,13 @@ files from this build, and its GDS check passed 4 of 4. The scripted ECO
 The design and the flow's stages are as at 73e8aab, and the figures below come
 from that build unless a row says otherwise.
 
+A clean checkout of 62400c2 ran `make signoff` on this machine in 6 h 11 min
+and is not signed off (runs/clean_run_62400c2.rst). The slice is SIGNOFF PASS,
+but the top is SIGNOFF FAIL on `rtl` (7 of 213 outputs differ from the RTL),
+the top's scan simulation reached its 1,500 s time-out, and the top's design
+figures fail on cell area as above, so `make` exits with status 2. Its other
+figures equal the 73e8aab build's. The causes of the first two were not traced.
+
 ## Targets and results
 
 Figures of the 73e8aab build: its sign-off runs (runs/reports/wcd_slice_signoff_73e8aab.txt,
@@ -66,7 +73,7 @@ refers to them. The 73e8aab column comes from that build's record
 | Hold at FF, setup at SS, not less than +1.1 / +8.8 ps | +1.1 / +8.8 ps | +0.6 / +13.7 ps, hold missed |
 | IR drop at the top, 1.8% | 1.56% | 1.636%, met |
 | Clock-pin slew at TT, 60 ps | met | 41.6 ps, met |
-| One clean `make signoff`, then `make handoff`, under 6 hours | about 9 hours | not run |
+| One clean `make signoff`, then `make handoff`, under 6 hours | about 9 hours | 62400c2: `make signoff` 6 h 11 min, not signed off; `make handoff` not run |
 
 The top's logic is larger than at release 1.0 (32,109 synthesized cells
 against 28,449), so the power and area rows compare different designs.
@@ -76,6 +83,7 @@ against 28,449), so the power and area rows compare different designs.
 | Level | Commit | Signed off by |
 |---|---|---|
 | both, 73e8aab build | 73e8aab | `signoff run --record`: SIGNOFF PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed); `signoff run --release`: SIGNOFF PASS wcd_slice (29 passed) and SIGNOFF PASS almond_wcd (30 passed); own checks 7 of 8 (cell area); `make handoff` 29 files, GDS check 4 of 4 (runs/almond_wcd_build_73e8aab.rst, runs/reports/) |
+| both, clean checkout | 62400c2 | `make signoff`: SIGNOFF PASS wcd_slice (28 passed), SIGNOFF FAIL almond_wcd (28 passed, failed: rtl); own checks 6 of 8 (top scan time-out, cell area); not signed off (runs/clean_run_62400c2.rst) |
 | both (release 1.0) | 4acdb43 | clean checkout: `make signoff` SIGNOFF PASS on the slice (29 passed) and the top (30 passed), own checks 8 of 8, `signoff run --release` PASS on each level |
 
 The 73e8aab build ran the steps of `make signoff` by hand (stage times in
@@ -97,7 +105,24 @@ runs/releases.rst.
 - Release 1.1 (a common clock trunk and scan order by clock leaf) is deferred:
   its clock power, the top's own power, cell area and hold at FF miss the
   table above.
-- No clean-checkout `make signoff` has been made since release 1.0.
+- The clean-checkout `make signoff` of 62400c2 fails the top's `rtl` check
+  (7 outputs, 71 register next states and 56 macro inputs reported different
+  from the RTL) and the top's scan simulation (time-out at 1,500 s, where the
+  73e8aab build's took 1,044 s). Neither was rerun or traced, so the last
+  clean-checkout sign-off is still release 1.0's.
+- The top ECO's detailed route ended with 1,468 router violations (mostly
+  shorts on M2 to M4) in the clean run, while sign-off's `drc` passes. Its
+  wire and vias equal the 73e8aab ECO's, whose router log is gone.
+- `make signoff` exits with status 2 as long as any own check fails, so the
+  cell area miss alone fails it even with both levels SIGNOFF PASS.
+- The bench's reference model counts a replayed record that does not follow
+  the one before it as another replay, so it checks neither the order of
+  replayed records nor a replay that goes on after a partner restart. Only the
+  `ack_head` case `restart_during_replay` checks these, around its own
+  restarts. The model also keeps its replay flag across a partner restart, so
+  a replay still in the transmit pipeline at a restart would be reported as an
+  error on correct RTL. That case fills the pipeline with new records to avoid
+  it.
 - Hold at FF is +0.6 ps, below release 1.0's +1.1 ps that release 1.1 asks
   not to lose. It meets the specification.
 - The sign-off bench holds twelve runs, so `ack_head`, `walk_stall` and
@@ -145,7 +170,7 @@ its `SIGNOFF PASS` counts as signed off.
 | `make slice-abstract SLICE_ABSTRACT_VARIANT=eco` | the slice's LEF and Liberty views, one corner a session |
 | `make top-final`, `make top-eco` | the top from RTL to GDS on the slice's views, then its scripted ECO (the database that sign-off reads) |
 | `make formal`, `make formal-mutants` | SymbiYosys proofs of rules inside the design, and the same properties failing on sign-off's surviving mutants |
-| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks, independent steps side by side; stage times in `build/signoff/logs/stage_times.tsv` |
+| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks, independent steps side by side; stage times in `build/signoff/logs/stage_times.tsv`. It fails, and `make` exits with status 2, when a level is not SIGNOFF PASS or an own check fails |
 | `make signoff RELEASE=1` | the same, with both levels judged against the release bars (`signoff run --release`) |
 | `make signoff RECORD=1` | the same, writing each level's main figures into `runs/signoff.csv` (`signoff run --record`), as a change of the design's figures needs |
 | `make own-checks` | the project's own checks on the final netlists and layout |
