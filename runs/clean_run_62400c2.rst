@@ -41,6 +41,12 @@ The figures that the top's sign-off printed equal those of the 73e8aab build
 (setup +80.0 ps, hold +11.6 ps, 32.242 mW). The 73e8aab build is no longer on
 this machine, so no file was compared by its hash.
 
+No picture was drawn from this run. The picture of the 73e8aab ECO, whose
+printed figures this run repeats, is the nearest:
+
+.. image:: pictures/almond_wcd_eco_73e8aab.png
+   :width: 700
+
 Stages ran slower than in the 73e8aab build: top route 82 min (38.4), top ECO
 69 min (22.6), slice sign-off 69 min (42.8), top sign-off 89 min (45.2), and
 the top scan simulation reached its 1,500 s time-out where it took 1,044 s.

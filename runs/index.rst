@@ -176,7 +176,7 @@ in :doc:`releases`.
      - unchanged
    * - :doc:`clean_run_62400c2`
      - 62400c2 (clean checkout, empty build folder)
-     - both levels signed off and own checks (SIGNOFF PASS slice; top FAIL on rtl; own checks 6 of 8)
+     - sign-off and own checks of both levels (SIGNOFF PASS slice; top SIGNOFF FAIL on rtl; own checks 6 of 8)
      - +13.7
      - \-
      - +0.6 at FF
