@@ -359,8 +359,15 @@ Memory BIST
 
 Each slice tests its four banks and its log with March C- when it is started
 from the register port. The registers are listed in the interface document
-under Register map. To run it:
+under Register map. A BIST, like a core reset, leaves the partner's directory
+as the only copy of what it erased until the partner's resync has refilled
+this side's mirror. Run BIST on one side at a time, and reset neither side's
+core in that window. To run it:
 
+#. Wait until ``STATUS[5]`` reads 0 on both sides, so that neither side's
+   restore or resync is still running. The block does not refuse a
+   maintenance request during a walk, and a BIST then could erase the only
+   copy of entries that the walk has not yet sent.
 #. Write 1 to ``CONTROL[0]``. Host commands stop at once.
 #. Wait until ``STATUS[2]`` reads 1. The side enters maintenance once the
    partner has acknowledged every outstanding record. Responses may still wait
@@ -377,7 +384,9 @@ under Register map. To run it:
 #. Read ``BIST_DONE[15:8]`` for a fail per slice and ``BIST_RESULT0`` to
    ``BIST_RESULT7`` for the macro that failed.
 #. Write 0 to ``CONTROL[0]``. The side brings the link up as after a core
-   reset, and the partner's restore refills the directory, which BIST erased.
+   reset, but the partner replays the records that it sent meanwhile. The
+   partner's restore and resync refill the directory and the mirror of the
+   tested slices, which BIST erased.
 
 At bring-up, set ``CONTROL[0]`` before ``core_rst_n`` is released and the core
 enters maintenance at once. In the own checks on the 73e8aab build's netlists, the BIST

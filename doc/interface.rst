@@ -127,7 +127,8 @@ Address    Name                 Access  Reset        Fields
                                                      [4] BIST running,
                                                      [5] restore or resync running
 0x03       ``BIST_START``       W       0            [7:0] slice mask. Reads the
-                                                     last accepted mask
+                                                     last accepted mask. Mask 0
+                                                     starts nothing
 0x04       ``BIST_DONE``        RO      0            [7:0] done per slice since
                                                      the last start, [15:8] fail
                                                      per slice

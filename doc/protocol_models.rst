@@ -23,29 +23,35 @@ log in ``build/model/`` holds the error and the trace that leads to it. The
 models are not run in CI.
 
 The link model is run four times from the same file. ``wcd_link`` takes one
-core reset, ``wcd_link_maintenance`` takes one maintenance with or without BIST
-in its place, and ``wcd_link_two_updates`` takes either, with two host updates
+core reset, ``wcd_link_maintenance`` takes one maintenance in its place, which
+ends with no BIST, with a BIST of slices that hold no key, or with a BIST of
+the key's slice, and ``wcd_link_two_updates`` takes either, with two host updates
 a side, no flit loss and no liveness property. ``wcd_link_second_failure``
 takes two restarts, each a core reset or a maintenance with or without BIST, of
 either side in any order, so that the second can hit any step of the restore or
 resync of the first. It has one host update, on A only, no flit loss and no
 liveness property. Because the model is the same for both sides, A's update
 with restarts of either side in either order covers the side that holds the
-update and the side that does not. The model with all of that in one run does
-not finish within the limit.
+update and the side that does not. ``wcd_link_full_bucket`` has two keys and
+a bucket of one way, so that an insert can find its bucket full, and takes
+maintenance only, with host updates on A only, no flit loss and no liveness
+property. The model with all of that in one run does not finish within the
+limit.
 
 ============================  =============  ===============  ======  ==============
 Run                           States         Rules fired      Time    Verdict
 ============================  =============  ===============  ======  ==============
-``wcd_link``                  4,198,134      17,480,242       142 s   No error found
-``wcd_link_maintenance``      5,077,274      22,003,346       181 s   No error found
-``wcd_link_two_updates``      19,399,742     82,782,911       214 s   No error found
-``wcd_link_second_failure``   16,248,311     68,210,195       160 s   No error found
-``wcd_window``                1,663,740      22,572,610       252 s   No error found
+``wcd_link``                  4,198,134      17,480,242       129 s   No error found
+``wcd_link_maintenance``      6,976,742      30,521,632       195 s   No error found
+``wcd_link_two_updates``      24,380,802     104,063,401      216 s   No error found
+``wcd_link_second_failure``   21,621,417     90,753,759       209 s   No error found
+``wcd_link_full_bucket``      3,429,751      14,480,899       41 s    No error found
+``wcd_window``                1,663,740      22,572,610       257 s   No error found
 ============================  =============  ===============  ======  ==============
 
-The figures are from one run of each model on 2 threads, two models at a
-time, on a shared machine, and the times grow with its load. The window model
+The figures are from one run of each model on 2 threads, up to three models
+at a time, on a machine that was also routing, and the times grow with its
+load. The window model
 and ``wcd_link_two_updates`` are closest to the limit, so a change that grows
 them must come with a cut.
 
@@ -79,10 +85,12 @@ channel                2 flits each way     link pipeline
 lost flits             1 (0 in the third    any flit with a bad CRC
                        and fourth runs)
 restarts               1 core reset, or 1   any number
-                       maintenance with or
-                       without BIST (2 of
-                       either side in the
-                       fourth run)
+                       maintenance with no
+                       BIST, a BIST of
+                       other slices or of
+                       the key's slice (2
+                       of either side in
+                       the fourth run)
 =====================  ===================  =====================================
 
 A commit entry records the host update, or the restore record, restore end
@@ -141,8 +149,10 @@ What the link model leaves out
   are acknowledged while it runs. The design may send them again, which the
   receiver drops as duplicates.
 * CRC errors are lost flits. The slice hash, the eight slices, malformed
-  commands, modify and the full status are not modelled. A core reset is taken
-  only while the side is up.
+  commands and modify are not modelled. A BIST of other slices is a BIST that
+  empties nothing of the model's one bucket. The full status is reached only
+  in ``wcd_link_full_bucket``. A core reset is taken only while the side is
+  up.
 * The design enters maintenance whenever its commit table is empty, also in
   the middle of a restore or resync walk. The model takes such an entry only
   as the second restart of the fourth run. The first restart enters
@@ -248,6 +258,34 @@ and the restored directory would not hold it. A copy of the fourth run in
 which every link start carries the kept bit clear fails the check after the
 restore within 1,633,664 states.
 
+BIST of other slices
+--------------------
+
+Case ``murphi_partial_bist_stale_mirror.txt``. A inserts key 0 and then
+invalidates it. B mirrors the insert, enters maintenance and drops the
+invalidate. B then runs a BIST of slices that do not hold key 0, so its
+directory is marked lost while key 0 stays in its mirror. Because the kept bit
+survives a BIST, B's link start carries it, A keeps the invalidate outstanding
+and replays it into B's mirror, and the mirrors match at quiescence. A copy of
+``wcd_link_two_updates`` without core resets, in which a BIST clears the kept
+bit and the expected sequence, fails "mirrors equal the partner directories at
+quiescence" within 4,100,269 states: A answers the invalidate peer reset, and
+B's mirror keeps key 0 after both resyncs.
+
+Full bucket after a BIST
+------------------------
+
+Case ``murphi_bist_full_bucket.txt``, in ``wcd_link_full_bucket``. A inserts
+key 0, which fills its bucket, and then key 1, which finds the bucket full. B
+mirrors the first insert, enters maintenance, drops the second and runs a BIST
+of the bucket's slice. A replays the insert of key 1 once the link is up. If
+B's emptied mirror applied it, key 1 would be stored there and A's resync
+insert of key 0 would find the bucket full, so B's mirror would hold key 1
+while A holds key 0. A slice that a core reset or BIST emptied therefore takes
+no mirror update until the partner's end marker. A copy of the run without
+that rule fails "mirrors equal the partner directories at quiescence" within
+2,365,482 states.
+
 Second review's cases
 ---------------------
 
@@ -284,6 +322,9 @@ Decisions made in the model
   bit clear.
 * Leaving maintenance does not restart the numbering. After a restart with
   the kept bit set, both sides keep their expected sequences.
+* Only a core reset clears the kept bit. A BIST marks the directory lost and
+  empties only the tested slices, while the untested slices' mirror still
+  needs the records dropped in maintenance, so the partner must replay them.
 * A link start carries the next sequence to be dispatched, not the first
   record not yet sent. A side that goes to SEEN on a link start with the kept
   bit set may still hold a dispatched end marker that was never sent. That

@@ -355,10 +355,11 @@ Each side is in one of three link states: DOWN, SEEN and UP. A link start flit
 carries the sender's next sequence (the next one to be dispatched, which can be
 ahead of the records sent), the seen bit, which tells that the sender has
 received the partner's link start, and the kept bit. The kept bit is set
-when the sender's state survived since it was last UP. A core reset and a BIST
-run clear it, and entering UP sets it. A side that leaves maintenance without
-BIST therefore sends kept 1, because its directories, its mirror and its
-expected sequence are all intact.
+when the sender's expected sequence survived since it was last UP, so that the
+partner can replay the records that the sender dropped. Only a core reset
+clears it, and entering UP sets it. A side that leaves maintenance therefore
+sends kept 1, with or without BIST. What a BIST erased is refilled by the
+restore and the resync (see Partner restart, restore and resync).
 
 =======  ===================================  =================================
 State    Sends                                On a CRC-good flit received
@@ -421,17 +422,19 @@ A side in SEEN that still holds such outstanding entries and receives a link
 start with seen 0 and kept 0 marks them peer reset then, because the partner
 has lost its state after all.
 
-With the kept bit set, the partner's mirror and expected sequence survived the
-restart, and its mirror differs from this side's directory only in the records
-that it dropped while it was away. Those are exactly the outstanding entries.
-After the link is up, the partner's resend request for the gap, or the head's
-``ACK_TIMEOUT``, starts a replay that sends them again with their own sequence
-numbers. The partner applies them in order, and their commands are answered
-with their real status once acknowledged. No mirror is ever emptied, so each
+With the kept bit set, the partner's expected sequence survived the restart.
+Its mirror differs from this side's directory only in the records that it
+dropped while it was away, which are exactly the outstanding entries, and in
+the slices that a BIST cleared. After the link is up, the partner's resend
+request for the gap, or the head's ``ACK_TIMEOUT``, starts a replay that sends
+the outstanding records again with their own sequence numbers. The partner
+applies them in order, and their commands are answered with their real status
+once acknowledged. The resync that follows refills the cleared slices, so each
 side keeps a whole copy of the other's directory through every restart.
 
-A side that leaves a core reset, or finishes a BIST, marks its own directory
-as lost until it has accepted the partner's restore end marker, which follows
+A side that leaves a core reset, or accepts a BIST start of at least one
+slice, marks its own directory as lost until it has accepted the partner's
+restore end marker, which follows
 the last restore record that can refill it. Every time a side enters UP it runs these
 steps, in this order and ahead of any host command:
 
@@ -453,6 +456,13 @@ only by a side whose directory is marked lost. A side whose directory survived
 acknowledges restore records and drops them, because its own directory is
 newer than any copy the partner holds.
 
+The mirror slices that a core reset or a BIST emptied take none of the
+partner's updates until the partner's restore end marker has been accepted.
+Those records are accepted, acknowledged and dropped, because the resync that
+follows the marker rewrites the whole mirror. Applying them would be wrong,
+since a replayed insert that found its bucket full at the partner would be
+stored in the emptied bucket and keep a way of the resync out.
+
 After a restart with the kept bit set, the records sent again can include a
 restore end marker of an earlier handshake. A side therefore takes a restore
 end marker as the partner's only when its sequence is at or after the sequence
@@ -462,16 +472,28 @@ nothing else.
 
 The outcome is the same for every way the link can come up:
 
-* After a core reset or BIST of one side, the partner's restore refills its
-  local directory, and each side's resync refills the other's mirror.
+* After a core reset of one side, the partner's restore refills its local
+  directory, and each side's resync refills the other's mirror.
 * After one side leaves maintenance without BIST, neither directory was lost.
   The partner's records that were dropped meanwhile are replayed into that
   side's mirror, and both resyncs rewrite each mirror way with the same entry.
+* After one side leaves maintenance with a BIST of some or all slices, the
+  partner's records that were dropped meanwhile are replayed into that side's
+  mirror as without BIST. The partner's restore refills the local directory of
+  the tested slices and rewrites the other slices' ways with the entries that
+  they already hold, and the partner's resync refills the tested slices'
+  mirror.
 * After a bring-up of both sides both mirrors are empty, so each side sends
   only its end marker and nothing else.
 
 A second restart of either side inside the restore or resync is restored from
-the other side's mirror in the same way, because neither mirror was emptied.
+the other side's mirror in the same way, because no walk empties a mirror. A
+mirror slice that a core reset or BIST emptied, however, holds nothing until
+the partner's resync has refilled it, and the partner's own directory is then
+the only copy of those entries. A core reset or BIST of the partner in that
+window loses them. The window ends when this side has accepted the partner's
+resync. The partner's ``STATUS`` [5] reads 0 once its resync has been
+dispatched, one link round trip earlier.
 
 While a walk waits for a slice to answer its rewind, the partner's updates to
 that slice are held at ``peer_rx``, because a slice answers a rewind only when
@@ -506,13 +528,16 @@ selected slice runs March C- (10 operations per address) on its four banks and
 its log, in parallel, with all-zero and all-one data backgrounds. The banks
 take 2,560 cycles. The slice then clears its four banks, which takes 256 cycles,
 and reports done and a fail bit per macro, about 2,820 cycles after the start.
-BIST erases the directory and the log.
+BIST erases the directory, the mirror and the log of the selected slices, and
+the other slices keep theirs. A write of mask 0 in maintenance is accepted,
+starts nothing and marks nothing lost.
 
 Writing 0 to the maintenance request leaves maintenance once any running BIST
-has finished. The side goes to DOWN and brings the link up exactly as after a
-core reset. BIST marks the directory lost, so the partner's restore refills it.
-Without BIST the directories are kept, and the partner replays the records
-that were dropped while the side was away.
+has finished. The side goes to DOWN and brings the link up as after a core
+reset, but with the kept bit set, so the partner replays the records that were
+dropped while the side was away. A BIST of any slice marks the whole directory
+lost, so the partner's restore refills the tested slices, and the partner's
+resync refills their mirror. Without BIST the directories are kept.
 
 Clocks and modes
 ================

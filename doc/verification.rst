@@ -85,8 +85,8 @@ sequence of link starts and resend requests, and for records:
   outstanding at a partner restart
 
 The kept bit of every link start must equal the design's own flag: 0 from a
-core reset or a BIST until the design next enters UP, and 1 after that,
-including the link starts that end a maintenance without BIST. A link start
+core reset until the design next enters UP, and 1 after that, including the
+link starts that end a maintenance, with or without BIST. A link start
 that was already on its way when the model saw the design enter UP may still
 carry 0 for 32 cycles.
 

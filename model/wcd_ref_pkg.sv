@@ -452,8 +452,11 @@ package wcd_ref_pkg;
       cut_phase = PHASE_NONE;
     endfunction
 
-    // BIST erases both directories of the slices tested, marks the directory lost and clears the kept flag
+    // BIST erases both directories of the slices tested and marks the directory lost. The kept flag
+    // and the expected sequence survive, so the partner replays what was dropped in maintenance. A
+    // mask of 0 runs no BIST and changes nothing.
     function void erase_directories(bit [7:0] mask);
+      if (mask == 0) return;
       for (int slice = 0; slice < SLICES; slice++) begin
         if (mask[slice]) begin
           local_dir.clear_slice(slice);
@@ -462,7 +465,6 @@ package wcd_ref_pkg;
         end
       end
       directory_lost = 1;
-      kept = 0;
     endfunction
 
     // Maintenance takes the link down silently. Every flit is dropped until the first link start after it.

@@ -254,7 +254,7 @@ module almond_wcd #(
   logic       slices_ready;
   logic       maintenance;
   logic [7:0] bist_start;
-  logic       directory_erased;
+  logic [7:0] erased_slices;
   logic       commit_empty;
   logic       host_idle;
   logic       records_idle;
@@ -279,7 +279,7 @@ module almond_wcd #(
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
     .bist_start         (bist_start),
-    .directory_erased   (directory_erased),
+    .erased_slices      (erased_slices),
     .slices_ready       (slices_ready),
     .maintenance_request(maintenance_request),
     .commit_empty       (commit_empty),
@@ -659,7 +659,7 @@ module almond_wcd #(
     .peer_rx_data       (peer_rx_data),
     .input_enable       (slices_ready),
     .silent             (silent),
-    .directory_erased   (directory_erased),
+    .erased_slices      (erased_slices),
     .resend_interval    (resend_interval),
     .link_up            (link_up),
     .link_entered       (link_entered),

@@ -11,7 +11,7 @@ module wcd_core_control #(
   input  logic [7:0]   bist_done,
   input  logic [39:0]  bist_fail,
   output logic [7:0]   bist_start,
-  output logic         directory_erased,
+  output logic [7:0]   erased_slices,
   output logic         slices_ready,
 
   // maintenance
@@ -89,7 +89,7 @@ module wcd_core_control #(
   // BIST start, done and results
   assign bist_refused = ~maintenance | (|bist_running) | ~settled;
   assign bist_accept = bist_command & ~bist_refused;
-  assign directory_erased = bist_accept;
+  assign erased_slices = {8{bist_accept}} & bist_mask;
 
   // Hold an accepted start until every update queue of every slice is empty, because a slice
   // would apply what is left in them after its bank clear.

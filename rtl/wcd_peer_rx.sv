@@ -15,7 +15,7 @@ module wcd_peer_rx
   // control
   input  logic         input_enable,
   input  logic         silent,
-  input  logic         directory_erased,
+  input  logic [7:0]   erased_slices,
   input  logic [15:0]  resend_interval,
 
   // link state
@@ -191,6 +191,7 @@ module wcd_peer_rx
   logic [7:0]   mirror_full;
   logic         gap;
   logic         directory_lost;
+  logic [7:0]   mirror_cleared;
   logic         start_window;
   logic         stale_start;
   logic         mirror_load;
@@ -323,9 +324,6 @@ module wcd_peer_rx
       link_entered <= 1'b0;
       partner_restart <= 1'b0;
       partner_lost <= 1'b0;
-      if (directory_erased) begin
-        kept <= 1'b0;
-      end
       if (start_sent) begin
         start_pending <= 1'b0;
       end
@@ -458,10 +456,23 @@ module wcd_peer_rx
   always_ff @(posedge clk) begin
     if (reset) begin
       directory_lost <= 1'b1;
-    end else if (directory_erased) begin
+    end else if (|erased_slices) begin
       directory_lost <= 1'b1;
     end else if (partner_marker) begin
       directory_lost <= 1'b0;
+    end
+  end
+
+  // Drop the partner's updates to a mirror slice that a reset or BIST emptied until the partner's
+  // end marker, because the resync after it rewrites the whole mirror. A replayed insert that
+  // found its bucket full at the partner would otherwise be stored in the emptied bucket.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mirror_cleared <= 8'hFF;
+    end else if (|erased_slices) begin
+      mirror_cleared <= mirror_cleared | erased_slices;
+    end else if (partner_marker) begin
+      mirror_cleared <= 8'h00;
     end
   end
 
@@ -496,7 +507,7 @@ module wcd_peer_rx
   assign resend_seq = expected;
 
   // mirror updates
-  assign mirror_load = accept & needs_mirror;
+  assign mirror_load = accept & needs_mirror & ~|(flit_slice & mirror_cleared);
 
   always_ff @(posedge clk) begin
     if (reset) begin

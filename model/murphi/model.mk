@@ -2,7 +2,7 @@
 
 MODEL_DIR := model/murphi
 MODEL_BUILD := build/model
-MODEL_NAMES := wcd_link wcd_link_maintenance wcd_link_two_updates wcd_link_second_failure wcd_window
+MODEL_NAMES := wcd_link wcd_link_maintenance wcd_link_two_updates wcd_link_second_failure wcd_link_full_bucket wcd_window
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_THREADS := 2
 MODEL_TIME_LIMIT := 300
@@ -41,6 +41,21 @@ $(MODEL_BUILD)/wcd_link_second_failure.m: $(MODEL_DIR)/wcd_link.m
 	grep -q "^  RESTART_BUDGET: 2;" $@
 	grep -q "^  HOST_SIDES: 1;" $@
 	grep -q "^  LOSS_BUDGET: 0;" $@
+	grep -q "^  MAINTENANCE_RUN: true;" $@
+
+# The fifth has two keys in a bucket of one way, so that an insert can find the bucket
+# full. It takes maintenance only, with host updates on A only, no flit loss and no
+# liveness property.
+$(MODEL_BUILD)/wcd_link_full_bucket.m: $(MODEL_DIR)/wcd_link.m
+	@mkdir -p $(MODEL_BUILD)
+	@echo "model: deriving $@"
+	sed -e 's/^  KEYS: 1;/  KEYS: 2;/' -e 's/^  WAYS: 2;/  WAYS: 1;/' -e 's/^  HOST_BUDGET: 1;/  HOST_BUDGET: 2;/' -e 's/^  HOST_SIDES: 2;/  HOST_SIDES: 1;/' -e 's/^  LOSS_BUDGET: 1;/  LOSS_BUDGET: 0;/' -e 's/^  CORE_RESET: true;/  CORE_RESET: false;/' -e 's/^  MAINTENANCE_RUN: false;/  MAINTENANCE_RUN: true;/' -e '/^liveness/,$$d' $< > $@
+	grep -q "^  KEYS: 2;" $@
+	grep -q "^  WAYS: 1;" $@
+	grep -q "^  HOST_BUDGET: 2;" $@
+	grep -q "^  HOST_SIDES: 1;" $@
+	grep -q "^  LOSS_BUDGET: 0;" $@
+	grep -q "^  CORE_RESET: false;" $@
 	grep -q "^  MAINTENANCE_RUN: true;" $@
 
 # generate the verifiers

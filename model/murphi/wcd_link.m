@@ -69,6 +69,7 @@ type
     phase: phase_t;
     walk: walk_t;
     directory_lost: boolean;
+    mirror_cleared: boolean;
     kept: boolean;
     partner_end: boolean;
     send_start: boolean;
@@ -367,12 +368,16 @@ begin
       end;
 
       if f.body.op != OP_NONE then
-        c.mirror := apply(c.mirror, f.body.op, f.body.key, f.body.value);
+        -- An emptied mirror takes nothing before the end marker, since the resync refills it.
+        if !c.mirror_cleared then
+          c.mirror := apply(c.mirror, f.body.op, f.body.key, f.body.value);
+        end;
       elsif f.body.marker then
         -- An end marker ahead of the last link start is an old one sent again.
         assert !c.partner_end "second restore end marker";
         if distance(f.seq, c.start) < SEQ_MOD / 2 then
           c.partner_end := true;
+          c.mirror_cleared := false;
           undefine c.start;
         end;
       elsif f.body.value != 0 then
@@ -444,6 +449,7 @@ begin
   c.local := empty_dir();
   c.mirror := empty_dir();
   c.directory_lost := true;
+  c.mirror_cleared := true;
   c.kept := false;
   c.restored := true;
 end;
@@ -740,19 +746,24 @@ ruleset s: side_t do
     restarts := restarts + 1;
   end;
 
-  ruleset bist: boolean do
+  -- Leave maintenance after no BIST (0), a BIST of slices that hold no key (1), or a BIST
+  -- of the slice that holds the key (2). Any BIST marks the directory lost, and only the
+  -- tested slice's banks are emptied. The expected sequence and the kept bit survive, so
+  -- the partner replays what was dropped meanwhile.
+  ruleset bist: 0..2 do
     rule "leave maintenance"
-      side[s].link = MAINTENANCE & (!bist | !side[1 - s].refill)
+      side[s].link = MAINTENANCE & (bist = 0 | !side[1 - s].refill)
     ==>
     begin
-      if bist then
+      if bist > 0 then
+        side[s].directory_lost := true;
+      end;
+      if bist = 2 then
         side[s].local := empty_dir();
         side[s].mirror := empty_dir();
-        side[s].directory_lost := true;
-        side[s].kept := false;
-        undefine side[s].expected;
+        side[s].mirror_cleared := true;
       end;
-      note_emptied(s, bist);
+      note_emptied(s, bist = 2);
       side[s].tag := side[s].tag + 1;
       side[s].link := DOWN;
       side[s].send_start := true;
