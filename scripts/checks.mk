@@ -74,8 +74,12 @@ TOP_NETLIST_STEPS = $(if $(filter 1,$(CHECK_NETLISTS_FROM_ODB)),slice-netlist to
 scan-shift-slice: $(SLICE_NETLIST_STEP)
 	scripts/scan_shift_sim --top wcd_slice --chains 4 --build $(CHECKS_BUILD)/scan_slice $(CHECK_SLICE_NETLIST)
 
+# The top's shift of every chain took 1,044 s on one machine and ran past 1,500 s on a
+# slower one, so the top's simulations get a time-out of 4,000 s.
+TOP_SIM_TIMEOUT = 4000
+
 scan-shift-top: $(TOP_NETLIST_STEPS)
-	scripts/scan_shift_sim --top almond_wcd --chains 36 --build $(CHECKS_BUILD)/scan_top \
+	scripts/scan_shift_sim --top almond_wcd --chains 36 --timeout $(TOP_SIM_TIMEOUT) --build $(CHECKS_BUILD)/scan_top \
 	  $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
 
 # Four-state reset
@@ -83,12 +87,12 @@ reset-sim-slice: $(SLICE_NETLIST_STEP)
 	scripts/reset_sim --top wcd_slice --build $(CHECKS_BUILD)/reset_slice $(CHECK_SLICE_NETLIST)
 
 reset-sim-top: $(TOP_NETLIST_STEPS)
-	scripts/reset_sim --top almond_wcd --build $(CHECKS_BUILD)/reset_top $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
+	scripts/reset_sim --top almond_wcd --timeout $(TOP_SIM_TIMEOUT) --build $(CHECKS_BUILD)/reset_top $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
 
 # Memory BIST from the register port, clean and with a planted fault
 bist-sim: $(TOP_NETLIST_STEPS)
 	scripts/bist_sim --top-netlist $(CHECK_TOP_NETLIST) --slice-netlist $(CHECK_SLICE_NETLIST) \
-	  --build $(CHECKS_BUILD)/bist
+	  --timeout $(TOP_SIM_TIMEOUT) --build $(CHECKS_BUILD)/bist
 
 # Flat timing of both levels in every mode and corner
 flat-timing: $(TOP_NETLIST_STEPS)

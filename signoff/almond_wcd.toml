@@ -3,6 +3,11 @@
 include = ["signoff/almond_wcd.limits.toml", "signoff/almond_wcd.bumps.toml"]
 design = "designs/almond_wcd.json"
 
+# Double every tool's time-out. On a machine that ran the flow about twice as
+# slowly, the rtl check failed with 87 points of the top unproved, where the
+# same figures of the same build had passed it on a faster one.
+patience = 2
+
 [files]
 synth = "build/top/results/asap7/almond_wcd/base/1_2_yosys.v"
 odb = "build/top/results/asap7/almond_wcd/eco/6_final.odb"
