@@ -41,19 +41,18 @@ limit.
 ============================  =============  ===============  ======  ==============
 Run                           States         Rules fired      Time    Verdict
 ============================  =============  ===============  ======  ==============
-``wcd_link``                  4,198,134      17,480,242       129 s   No error found
-``wcd_link_maintenance``      6,976,742      30,521,632       195 s   No error found
-``wcd_link_two_updates``      24,380,802     104,063,401      216 s   No error found
-``wcd_link_second_failure``   21,621,417     90,753,759       209 s   No error found
-``wcd_link_full_bucket``      3,429,751      14,480,899       41 s    No error found
-``wcd_window``                1,663,740      22,572,610       257 s   No error found
+``wcd_link``                  4,238,726      17,624,644       126 s   No error found
+``wcd_link_maintenance``      7,470,182      32,676,136       238 s   No error found
+``wcd_link_two_updates``      25,498,210     108,890,169      240 s   No error found
+``wcd_link_second_failure``   20,919,867     87,315,833       178 s   No error found
+``wcd_link_full_bucket``      3,429,751      14,480,899       34 s    No error found
+``wcd_window``                1,663,740      22,572,610       228 s   No error found
 ============================  =============  ===============  ======  ==============
 
-The figures are from one run of each model on 2 threads, up to three models
-at a time, on a machine that was also routing, and the times grow with its
-load. The window model
-and ``wcd_link_two_updates`` are closest to the limit, so a change that grows
-them must come with a cut.
+The figures are from one ``make model`` run of commit e5e92cb on 2 threads,
+on a machine that was also routing, and the times grow with its load.
+``wcd_link_maintenance``, ``wcd_link_two_updates`` and the window model are
+closest to the limit, so a change that grows them must come with a cut.
 
 Link model
 ==========
