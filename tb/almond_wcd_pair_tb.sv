@@ -79,6 +79,8 @@ package wcd_pair_pkg;
     bit [127:0]   command;
     bit           gen_on;
     int           gen_percent = 100;
+    int           gen_insert_percent = 50;
+    int           gen_modify_percent = 30;
     bit [45:0]    gen_keys[$];
     bit [15:0]    next_tag;
     expected_t    expected[$];
@@ -86,6 +88,7 @@ package wcd_pair_pkg;
     longint       accepted;
     longint       responses;
     int           peer_resets;
+    int           wrong_peer_resets;
     int           probe_misses;
 
     // partner restarts: peer reset only after the partner lost its state, kept bit of own link starts
@@ -107,6 +110,7 @@ package wcd_pair_pkg;
     bit [31:0]   next_new;
     int          walk_state;
     int          sent[FLIT_CLASSES];
+    int          starts_kept[2];
     longint      last_new_record;
     bit [31:0]   corrupted_seq;
     longint      corrupted_cycle;
@@ -134,7 +138,8 @@ package wcd_pair_pkg;
     function bit [127:0] gen_command();
       bit [45:0] key = gen_keys[$urandom_range(gen_keys.size() - 1, 0)];
       int choice = $urandom_range(99, 0);
-      bit [1:0] op = choice < 50 ? OP_INSERT : (choice < 80 ? OP_MODIFY : OP_INVALIDATE);
+      bit [1:0] op = choice < gen_insert_percent ? OP_INSERT :
+                     (choice < gen_insert_percent + gen_modify_percent ? OP_MODIFY : OP_INVALIDATE);
       return with_tag(op, make_entry(key, 14'($urandom), 4'($urandom_range(15, 1))));
     endfunction
 
@@ -177,6 +182,9 @@ module almond_wcd_pair_tb;
   // register map
   localparam bit [7:0] REG_CONTROL = 8'h01;
   localparam bit [7:0] REG_STATUS = 8'h02;
+  localparam bit [7:0] REG_BIST_START = 8'h03;
+  localparam bit [7:0] REG_BIST_DONE = 8'h04;
+  localparam bit [7:0] REG_ERROR = 8'h05;
   localparam bit [7:0] REG_RESEND_INTERVAL = 8'h10;
   localparam bit [7:0] REG_ACK_TIMEOUT = 8'h11;
   localparam bit [7:0] REG_CRC_ERRORS = 8'h20;
@@ -198,6 +206,9 @@ module almond_wcd_pair_tb;
   localparam int BRING_UP_LIMIT = 20000;
   localparam int WALK_CAP = 60000;
   localparam int MAINTENANCE_HOLD = 200;
+  localparam int BIST_CYCLES = 2560 + 256;
+  localparam int BIST_LIMIT_NS = 6000;
+  localparam int WAY_LINES = 5;
 
   // clocks and resets
   real  core_period = 1.176;
@@ -266,6 +277,7 @@ module almond_wcd_pair_tb;
   bit       trace;
   longint   cycle;
   int       error_count;
+  int       hidden_peer_resets;
   bit       finished;
 
   // reporting
@@ -356,9 +368,10 @@ module almond_wcd_pair_tb;
     int flit_class = classify(side, flit);
     side.sent[flit_class]++;
     if (!flit_crc_ok(flit)) fail($sformatf("%s sent a flit with a bad CRC: %s", side.name, flit_text(flit)));
+    if (flit.kind == KIND_START && !flit.op[0]) side.starts_kept[flit.op[1]]++;
     if (flit.kind == KIND_START && !flit.op[0] && flit.op[1] != side.kept) begin
       string since = "after a core reset";
-      if (side.kept) since = "after maintenance without BIST";
+      if (side.kept) since = "after maintenance";
       fail($sformatf("%s sent a link start with seen 0 and kept %0d %s", side.name, flit.op[1], since));
     end
     if (trace) $display("cycle %0d: %s peer_tx %s (%s)", cycle, side.name, flit_text(flit), class_name(flit_class));
@@ -407,9 +420,16 @@ module almond_wcd_pair_tb;
     if (data[31:16] != item.tag) fail($sformatf("%s: response tag %04h, expected %04h", side.name, data[31:16], item.tag));
     if (status == ST_PEER_RESET) begin
       side.peer_resets++;
+      // A restart that wrongly drops the kept state answers every open command peer reset, so only
+      // the first few are printed and the rest are counted at the end of the run.
       if (!item.may_peer_reset) begin
-        fail($sformatf("%s: command of %016h answered peer reset, but %s kept its state", side.name, item.entry,
-                       sides[1 - s].name));
+        side.wrong_peer_resets++;
+        if (side.wrong_peer_resets <= 3) begin
+          fail($sformatf("%s: command of %016h answered peer reset, but %s kept its state", side.name, item.entry,
+                         sides[1 - s].name));
+        end else begin
+          hidden_peer_resets++;
+        end
       end
     end else if (status != item.status) begin
       if (item.probe) side.probe_misses++;
@@ -969,6 +989,219 @@ module almond_wcd_pair_tb;
     compare_directories("resync under stream");
   endtask
 
+  // Bring both sides up from reset with fresh bench state, so a case does not inherit another's.
+  task automatic fresh_bring_up(string what);
+    core_rst_n = '{0, 0};
+    mgmt_rst_n = '{0, 0};
+    wait_cycles(2 * CORE_RESET_GRACE);
+    sides[A] = new("A");
+    sides[B] = new("B");
+    bring_up(what);
+  endtask
+
+  // Host keys spread over every slice and bucket.
+  function automatic void spread_keys(int s, int count);
+    sides[s].gen_keys.delete();
+    for (int i = 0; i < count; i++) begin
+      sides[s].gen_keys.push_back(key_for({$urandom, $urandom}, $urandom_range(SLICES - 1, 0), $urandom_range(BUCKETS - 1, 0)));
+    end
+  endfunction
+
+  // Read one side's local directory from its banks, once every slice is drained.
+  task automatic read_local(int s, wcd_directory local_dir, string what);
+    wcd_directory mirror_dir = new();
+    -> bank_snapshot;
+    #0.01;
+    if (!slices_drained(s)) fail($sformatf("%s: %s has a slice that is not drained when the banks are read", what, side_name(s)));
+    read_directories(s, local_dir, mirror_dir);
+  endtask
+
+  // Name every way that one directory holds and the other does not, the first few of them in full.
+  function automatic int way_differences(string what, wcd_directory expected_dir, wcd_directory actual_dir);
+    int missing = 0;
+    int extra = 0;
+    string lines[$];
+    for (int index = 0; index < SLICES * BUCKETS; index++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        bit [63:0] entry = expected_dir.ways[index][way];
+        if (entry[3:0] != 0 && !actual_dir.holds(entry)) begin
+          missing++;
+          if (lines.size() < WAY_LINES) lines.push_back($sformatf("slice %0d bucket %0d way %0d: %016h missing", index / BUCKETS,
+                                                                 index % BUCKETS, way, entry));
+        end
+        entry = actual_dir.ways[index][way];
+        if (entry[3:0] != 0 && !expected_dir.holds(entry)) begin
+          extra++;
+          if (lines.size() < WAY_LINES) lines.push_back($sformatf("slice %0d bucket %0d way %0d: %016h not expected", index / BUCKETS,
+                                                                 index % BUCKETS, way, entry));
+        end
+      end
+    end
+    if (missing + extra != 0) begin
+      fail($sformatf("%s: %0d ways missing, %0d ways not expected", what, missing, extra));
+      foreach (lines[i]) $display("  %s", lines[i]);
+    end
+    return missing + extra;
+  endfunction
+
+  // B's peer_rx_ready in maintenance: the longest stretch low, and A's host commands taken until it ended
+  bit     rx_watch;
+  int     rx_low_longest;
+  longint rx_low_taken;
+
+  task automatic watch_rx_ready();
+    int stretch = 0;
+    rx_low_longest = 0;
+    rx_low_taken = sides[A].accepted;
+    while (rx_watch) begin
+      @(negedge core_clk);
+      if (!peer_rx_ready[B]) begin
+        stretch++;
+      end else if (stretch != 0) begin
+        if (stretch > rx_low_longest) begin
+          rx_low_longest = stretch;
+          rx_low_taken = sides[A].accepted;
+        end
+        stretch = 0;
+      end
+    end
+  endtask
+
+  // Poll B's BIST_DONE until it shows exactly the mask, with no slice failed.
+  task automatic wait_bist_done(bit [7:0] mask, string what);
+    bit [31:0] data;
+    realtime start = $realtime;
+    forever begin
+      reg_read_word(B, REG_BIST_DONE, data);
+      if (data[7:0] == mask) break;
+      if ($realtime - start > BIST_LIMIT_NS) abort_run($sformatf("%s: BIST_DONE still reads %08h after %0d ns, waiting for %02h", what, data, BIST_LIMIT_NS, mask));
+    end
+    if (data[15:8] != 0) fail($sformatf("%s: BIST_DONE reads %08h, a slice failed", what, data));
+    $display("cycle %0d: %s: BIST_DONE reads %04h", cycle, what, data[15:0]);
+  endtask
+
+  // B runs a BIST of the mask in maintenance while A's host invalidates ways outside slice spared_slice,
+  // then A's core is reset. A must come back with exactly the directory that it held before, which it
+  // can only take from B's mirror.
+  task automatic bist_mirror_case(string name, bit [7:0] mask, int spared_slice);
+    int errors_before = error_count;
+    int host_before;
+    int restore_before;
+    int kept_starts [2];
+    int back = 0;
+    longint bist_started;
+    longint taken_before;
+    bit [63:0] entries[$];
+    bit [63:0] invalidated[$];
+    bit [31:0] data;
+    wcd_directory held = new();
+    wcd_directory restored = new();
+
+    $display("cycle %0d: case %s: B's BIST_START mask %02h, A invalidates outside slice %0d", cycle, name, mask, spared_slice);
+    fresh_bring_up(name);
+
+    // both directories in service
+    fill(B, 120, 8'hFF);
+    spread_keys(A, 480);
+    sides[A].gen_insert_percent = 60;
+    sides[A].gen_modify_percent = 40;
+    sides[A].gen_percent = 100;
+    sides[A].gen_on = 1;
+    wait_cycles(2500);
+    drain({name, ": A's inserts and modifies"}, 20000);
+    compare_directories({name, ": after A's inserts and modifies"});
+    if (sides[A].expected_dir.count() < 200) abort_run($sformatf("%s: A holds only %0d ways", name, sides[A].expected_dir.count()));
+
+    // B in maintenance, BIST started
+    reg_write_word(B, REG_CONTROL, 32'h1);
+    reg_wait(B, REG_STATUS, STATUS_MAINTENANCE, STATUS_MAINTENANCE, 20000, {name, ": B enters maintenance"});
+    rx_watch = 1;
+    fork
+      watch_rx_ready();
+    join_none
+    reg_write_word(B, REG_BIST_START, 32'(mask));
+    bist_started = cycle;
+    $display("cycle %0d: %s: B in maintenance, BIST_START written with %02h", cycle, name, mask);
+
+    // A's host invalidates 60 ways while B is away
+    sides[A].expected_dir.list(entries);
+    entries.shuffle();
+    foreach (entries[i]) begin
+      if (slice_of(entries[i]) != spared_slice && invalidated.size() < 60) invalidated.push_back(entries[i]);
+    end
+    host_before = sides[A].sent[FLIT_HOST];
+    taken_before = sides[A].accepted;
+    foreach (invalidated[i]) sides[A].queue_command(OP_INVALIDATE, make_entry(key_of(invalidated[i]), 14'h0, 4'h0));
+    for (int waited = 0; sides[A].queue.size() != 0 || sides[A].have; waited++) begin
+      @(negedge core_clk);
+      if (waited > 8000) abort_run($sformatf("%s: A's host never got its invalidates taken (%s)", name, side_state(A)));
+    end
+    $display("cycle %0d: %s: A took %0d invalidates, %0d cycles after the BIST start, %0d of their records sent", cycle, name,
+             invalidated.size(), cycle - bist_started, sides[A].sent[FLIT_HOST] - host_before);
+    wait_bist_done(mask, name);
+    reg_read_word(B, REG_ERROR, data);
+    if (data[0]) fail($sformatf("%s: ERROR reads %08h, the BIST start was refused", name, data));
+
+    // B takes and drops every record while still in maintenance
+    for (int waited = 0; sides[A].sent[FLIT_HOST] - host_before < invalidated.size() || sides[A].link.size() != 0; waited++) begin
+      @(negedge core_clk);
+      if (waited > 8000) abort_run($sformatf("%s: A's invalidates never reached B (%s)", name, side_state(A)));
+    end
+    reg_read_word(B, REG_STATUS, data);
+    if ((data & STATUS_MAINTENANCE) == 0) fail($sformatf("%s: B left maintenance before A's records reached it (STATUS %08h)", name, data));
+    $display("cycle %0d: %s: B took A's %0d records in maintenance", cycle, name, sides[A].sent[FLIT_HOST] - host_before);
+
+    // A bank clear holds peer_rx_ready low for 256 cycles, and a BIST with its clear for about 2,820.
+    rx_watch = 0;
+    wait_cycles(2);
+    $display("cycle %0d: %s: B's peer_rx_ready was low for at most %0d cycles in a row", cycle, name, rx_low_longest);
+    if (rx_low_longest != 0) $display("cycle %0d: %s: A took %0d invalidates until it rose", cycle, name, rx_low_taken - taken_before);
+    if (mask != 0 && rx_low_longest < BIST_CYCLES - 256) fail($sformatf("%s: B's peer_rx_ready was never low for a BIST", name));
+    if (mask == 0 && rx_low_longest >= 256) fail($sformatf("%s: B's peer_rx_ready was low for %0d cycles, as for a bank clear", name, rx_low_longest));
+
+    // B leaves maintenance, and both sides walk
+    kept_starts = sides[B].starts_kept;
+    reg_write_word(B, REG_CONTROL, 32'h0);
+    wait_service({name, ": B leaves maintenance"}, WALK_CAP);
+    $display("cycle %0d: %s: B's link starts with seen 0: %0d with kept 1, %0d with kept 0", cycle, name,
+             sides[B].starts_kept[1] - kept_starts[1], sides[B].starts_kept[0] - kept_starts[0]);
+    if (sides[B].starts_kept[1] == kept_starts[1] || sides[B].starts_kept[0] != kept_starts[0]) begin
+      fail($sformatf("%s: B's link starts after maintenance did not all carry kept 1", name));
+    end
+    drain({name, ": after B's maintenance"}, 20000);
+    if (sides[A].peer_resets != 0) fail($sformatf("%s: A got %0d peer reset responses", name, sides[A].peer_resets));
+    compare_directories({name, ": after B's maintenance"});
+
+    // A's core reset: B's restore refills A
+    read_local(A, held, name);
+    restore_before = sides[B].sent[FLIT_RESTORE];
+    $display("cycle %0d: %s: A holds %0d ways, core reset of A", cycle, name, held.count());
+    core_reset_pulse(A);
+    wait_service({name, ": A's core reset"}, WALK_CAP);
+    drain({name, ": A's core reset"}, 20000);
+    read_local(A, restored, name);
+    $display("cycle %0d: %s: B sent %0d restore records, A holds %0d ways", cycle, name,
+             sides[B].sent[FLIT_RESTORE] - restore_before, restored.count());
+    void'(way_differences({name, ": A's directory after its core reset against before it"}, held, restored));
+    foreach (invalidated[i]) if (restored.find(invalidated[i]) >= 0) back++;
+    if (back != 0) fail($sformatf("%s: %0d of the %0d ways that A invalidated while B was in maintenance came back", name, back, invalidated.size()));
+    if (sides[B].sent[FLIT_RESTORE] - restore_before != held.count()) begin
+      fail($sformatf("%s: B sent %0d restore records for A's %0d ways", name, sides[B].sent[FLIT_RESTORE] - restore_before, held.count()));
+    end
+    compare_directories({name, ": after A's core reset"});
+    $display("cycle %0d: case %s: %0d errors", cycle, name, error_count - errors_before);
+  endtask
+
+  // A BIST of one slice, then a BIST_START of mask 0, each followed by a core reset of A
+  task automatic run_bist_mirror();
+    int slice = 1;
+    string only = "";
+    void'($value$plusargs("bist_slice=%d", slice));
+    void'($value$plusargs("bist_case=%s", only));
+    if (only == "" || only == "bist_one_slice") bist_mirror_case("bist_one_slice", 8'(1 << slice), slice);
+    if (only == "" || only == "bist_mask_zero") bist_mirror_case("bist_mask_zero", 8'h00, slice);
+  endtask
+
   // run selection
   initial begin
     build_crc_table();
@@ -987,12 +1220,17 @@ module almond_wcd_pair_tb;
       "resync_stream": run_resync_stream();
       "restore_window": reset_in_window(A, 0, 111, 253, 20);
       "resync_window": reset_in_window(B, 1, 40, 253, 20);
+      "bist_mirror": run_bist_mirror();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
   end
 
   task automatic finish_run();
+    if (hidden_peer_resets != 0) begin
+      $display("%0d more commands answered peer reset while the other side kept its state", hidden_peer_resets);
+      error_count += hidden_peer_resets;
+    end
     $display("run %s: %0d cycles, A took %0d host commands, B took %0d, %0d peer reset responses, %0d errors", test_name, cycle,
              sides[A].accepted, sides[B].accepted, sides[A].peer_resets + sides[B].peer_resets, error_count);
     $display("FIGURE cycles %0d", cycle);
