@@ -480,3 +480,71 @@ the slice's clock tree database), recorded in :doc:`../runs/almond_wcd_trunk_tre
      - The specification states the tree as built: the latest feed taps the
        root, and each count splits the error between SS and FF.
      - specification, "Top clock tree"
+
+BIST of some slices
+===================
+
+A BIST of some slices, or a ``BIST_START`` write of mask 0, left the mirror
+without the partner's updates made during the maintenance. The amended rules
+(specification, "Link start", "Partner restart, restore and resync" and
+"Maintenance and BIST") were given to a reviewer with the requirements alone,
+who worked cases through them. The first two rows are the fault itself, the
+others the reviewer's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B runs a BIST of slice 1 while A invalidates 60 ways in other slices,
+       whose records B drops. Any accepted ``BIST_START`` cleared B's kept
+       bit, so A answered the 60 commands peer reset and dropped them, and
+       the resync only inserts. B's untested mirror slices kept the 60 ways,
+       and a later core reset of A restored them.
+     - serious
+     - Only a core reset clears the kept bit. After a BIST, A keeps the
+       commands outstanding and replays them into B's mirror. The directory
+       is still marked lost, so A's restore refills the tested slices.
+     - pair run bist_mirror (``bist_one_slice``), ``wcd_link_two_updates``
+       with a BIST of other slices, bist
+   * - A ``BIST_START`` write of mask 0 in maintenance runs no BIST but
+       cleared the kept bit and marked the directory lost, with the same
+       result.
+     - serious
+     - A mask of 0 erases nothing and marks nothing lost.
+     - pair run bist_mirror (``bist_mask_zero``)
+   * - With the kept bit kept, A replays an insert of K3 that found its
+       bucket (K1, K2) full. B's BIST-emptied mirror stores K3, and A's resync
+       insert of K2 then finds B's bucket full. B's mirror holds K3 and K1
+       while A holds K1 and K2.
+     - serious
+     - A mirror slice that a core reset or BIST emptied takes no update
+       before the partner's end marker, since the resync after it rewrites
+       the whole mirror.
+     - ``wcd_link_full_bucket`` (a copy without the rule fails), pair run
+       bist_mirror (``bist_full_bucket``)
+   * - A's core is reset after B's BIST and before A's resync has refilled
+       B's emptied mirror slices. The entries of those slices then exist
+       nowhere, and both sides return to service without them. The
+       specification claimed that no restart inside a walk loses anything.
+     - moderate
+     - No protocol can restore a directory whose two copies are both gone.
+       The specification states the window and how ``STATUS`` [5] of the
+       partner shows its end, and the integration notes tell the reader not
+       to reset or test the partner in it. The block gives no error for it.
+     - none; the link model leaves the case out (a restart while the
+       partner's mirror is still empty)
+   * - B's BIST is followed by A's maintenance and BIST while B's restore is
+       still walking A's directory, so A's resync has not yet refilled B's
+       mirror. A's BIST erases the only copy of B's entries in A's mirror.
+       The block enters maintenance whenever its commit table is empty, also
+       during a walk.
+     - serious
+     - Not changed in the design. The integration notes require ``STATUS``
+       [5] to read 0 on both sides before a maintenance request for BIST.
+       Refusing maintenance during a walk would change the maintenance entry
+       rule and is left open.
+     - none

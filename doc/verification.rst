@@ -460,7 +460,7 @@ from it. Every link start with seen 0 must carry kept 0 from a core reset until
 the side is next in service, and kept 1 after that. The bench imports only
 the flit types, CRC and directory class of the reference model, so it holds no
 copy of the restore rules. ``make sim-pair`` builds it for ``ARM_STAGES`` 0 and
-1 and runs each of the nine runs on both. CI runs it too. It is not part of
+1 and runs each of the ten runs on both. CI runs it too. It is not part of
 sign-off, whose bench holds the design once.
 
 =====================  ==========================================================
@@ -497,12 +497,39 @@ Run                    What it does and checks
                        core is reset once A has sent 40 resync records, before
                        its resync has rewritten B's mirror. A's directory must
                        again hold all 253 ways.
+``bist_mirror``        Three cases, each from a bring-up of both sides. B holds
+                       120 ways and A about 460 after 2,500 cycles of inserts
+                       and modifies. B enters maintenance and writes
+                       ``BIST_START``. In ``bist_one_slice`` (mask 0x02) and
+                       ``bist_mask_zero`` (mask 0) A's host then invalidates 60
+                       ways outside slice 1. In ``bist_full_bucket`` (mask 0x02)
+                       A's host inserts a third key into each of 12 full
+                       slice-1 buckets, which A answers full, among 48 other
+                       commands. Every B link start
+                       after the maintenance must carry kept 1, A must answer
+                       no command peer reset, B's mirror must equal A's local
+                       directory, and after a core reset of A, A's directory
+                       must equal the one it held before, with as many restore
+                       records from B as A held ways. ``+bist_slice=N`` tests
+                       another slice and ``+bist_case=NAME`` runs one case.
 =====================  ==========================================================
 
 On commit 93dbe8c the first six runs fail at both settings (no replay at all,
 and 240 of 250 and 303 of 313 ways lost). ``resync_stream`` passes there too,
 because B's stream starts after A's walk has already rewound its slices, so it
 does not reach the starved rewind. The ``walk_stall`` run's last case does.
+On the RTL of commit ee00bc4 ``bist_one_slice`` and ``bist_mask_zero`` fail at
+both settings with 12 errors each (kept 0, 60 peer reset responses, and all 60
+invalidated ways back in A's directory after its core reset). They stand for
+the link model's case ``murphi_partial_bist_stale_mirror.txt``, and
+``bist_full_bucket`` for ``murphi_bist_full_bucket.txt``, because the partner
+model of the ``murphi`` run has no BIST. On a copy of the RTL whose emptied
+mirror slices take updates before the partner's end marker,
+``bist_full_bucket`` fails at both settings (B's mirror holds the third key of
+12 buckets and lacks one of the first two, and A's restored directory does
+too), while the other two cases pass. The runs of this bench pass on that copy,
+because its partner model sends updates only after its own resync, so only the
+pair bench checks that rule.
 
 Murphi cases
 ------------
@@ -603,7 +630,7 @@ Running
 =======
 
 ``make sim`` builds both benches under ``build/tb/`` and runs the fifteen runs
-of this bench and the nine runs of the pair bench at both ``ARM_STAGES``
+of this bench and the ten runs of the pair bench at both ``ARM_STAGES``
 settings, printing one line each with its verdict, time and figures. On an
 idle machine they take about 42 s together. Sign-off runs twelve runs of this
 bench in its own bench and the other three in its extra bench.

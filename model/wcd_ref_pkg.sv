@@ -376,6 +376,7 @@ package wcd_ref_pkg;
     bit        ack_sent;
     bit        partner_restore_done;
     bit        directory_lost;
+    bit [7:0]  mirror_cleared;
     bit        kept;
     longint    kept_cycle;
     bit [31:0] start_seq;
@@ -440,6 +441,7 @@ package wcd_ref_pkg;
       gap_open = 0;
       partner_restore_done = 0;
       directory_lost = 1;
+      mirror_cleared = 8'hFF;
       kept = 0;
       next_seq = 0;
       sent.delete();
@@ -465,6 +467,7 @@ package wcd_ref_pkg;
         end
       end
       directory_lost = 1;
+      mirror_cleared |= mask;
     endfunction
 
     // Maintenance takes the link down silently. Every flit is dropped until the first link start after it.
@@ -563,6 +566,10 @@ package wcd_ref_pkg;
     function void accept_record(bit [1:0] op, bit [63:0] entry, bit [31:0] seq);
       records_accepted++;
       if (op != OP_NONE) begin
+        // Drop updates to an emptied mirror slice until the partner's end marker. The resync after
+        // it rewrites the slice, and a replayed insert stored now could hold a way the resync needs.
+        if (mirror_cleared[slice_of(entry)]) return;
+
         // Replays after a kept restart can change the mirror while the restore walks it.
         if (phase == PHASE_RESTORE && mirror_dir.find(entry) >= 0) restore_required.delete(mirror_dir.lookup(entry));
         void'(mirror_dir.apply(op, entry));
@@ -572,6 +579,7 @@ package wcd_ref_pkg;
         if (seq_distance(seq, start_seq) >= 0) begin
           partner_restore_done = 1;
           directory_lost = 0;
+          mirror_cleared = 8'h00;
         end
       end else if (entry[3:0] != 0) begin
         if (directory_lost) begin

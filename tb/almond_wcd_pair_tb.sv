@@ -84,6 +84,7 @@ package wcd_pair_pkg;
     bit [45:0]    gen_keys[$];
     bit [15:0]    next_tag;
     expected_t    expected[$];
+    bit [3:0]     answered [bit [63:0]];
     bit           probing;
     longint       accepted;
     longint       responses;
@@ -417,6 +418,7 @@ module almond_wcd_pair_tb;
       return;
     end
     item = side.expected.pop_front();
+    side.answered[item.entry] = status;
     if (data[31:16] != item.tag) fail($sformatf("%s: response tag %04h, expected %04h", side.name, data[31:16], item.tag));
     if (status == ST_PEER_RESET) begin
       side.peer_resets++;
@@ -1192,7 +1194,187 @@ module almond_wcd_pair_tb;
     $display("cycle %0d: case %s: %0d errors", cycle, name, error_count - errors_before);
   endtask
 
-  // A BIST of one slice, then a BIST_START of mask 0, each followed by a core reset of A
+  // A full bucket of slice slice_under_test on A, and a third key K3 that A's host inserts into it while
+  // B runs a BIST of that slice. A answers full and replays the insert after B's maintenance. B's
+  // emptied mirror must drop it, or A's resync finds B's bucket full and a core reset of A brings K3
+  // back in place of one of the two keys that A holds.
+  task automatic bist_full_bucket_case(string name, int slice_under_test, int bucket_count);
+    int errors_before = error_count;
+    int host_before;
+    int replayed;
+    int kept_starts [2];
+    int extras_held = 0;
+    int pairs_missing = 0;
+    int not_full = 0;
+    int answered_otherwise = 0;
+    int extras_back = 0;
+    int pairs_lost = 0;
+    int chosen [$];
+    bit chosen_bucket [int];
+    bit [63:0] first_keys [$];
+    bit [63:0] second_keys [$];
+    bit [63:0] extra_keys [$];
+    bit [127:0] away [$];
+    bit [31:0] data;
+    bit [7:0] mask = 8'(1 << slice_under_test);
+    wcd_directory b_local = new();
+    wcd_directory b_mirror = new();
+    wcd_directory held = new();
+    wcd_directory restored = new();
+
+    $display("cycle %0d: case %s: %0d full buckets of slice %0d on A, B's BIST_START mask %02h", cycle, name, bucket_count,
+             slice_under_test, mask);
+    fresh_bring_up(name);
+
+    // pick the buckets and their three keys
+    while (chosen.size() < bucket_count) begin
+      int bucket = $urandom_range(BUCKETS - 1, 0);
+      if (chosen_bucket.exists(bucket)) continue;
+      chosen_bucket[bucket] = 1;
+      chosen.push_back(bucket);
+      first_keys.push_back(make_entry(key_for({$urandom, $urandom}, slice_under_test, bucket), 14'($urandom), 4'($urandom_range(15, 1))));
+      second_keys.push_back(make_entry(key_for({$urandom, $urandom}, slice_under_test, bucket), 14'($urandom), 4'($urandom_range(15, 1))));
+      extra_keys.push_back(make_entry(key_for({$urandom, $urandom}, slice_under_test, bucket), 14'($urandom), 4'($urandom_range(15, 1))));
+    end
+
+    // background keys everywhere but the chosen buckets
+    sides[A].gen_keys.delete();
+    while (sides[A].gen_keys.size() < 480) begin
+      int slice = $urandom_range(SLICES - 1, 0);
+      int bucket = $urandom_range(BUCKETS - 1, 0);
+      if (slice == slice_under_test && chosen_bucket.exists(bucket)) continue;
+      sides[A].gen_keys.push_back(key_for({$urandom, $urandom}, slice, bucket));
+    end
+
+    // fill the buckets under background traffic on both sides
+    fill(B, 120, 8'hFF);
+    foreach (chosen[i]) begin
+      sides[A].queue_command(OP_INSERT, first_keys[i]);
+      sides[A].queue_command(OP_INSERT, second_keys[i]);
+    end
+    sides[A].gen_insert_percent = 60;
+    sides[A].gen_modify_percent = 30;
+    sides[A].gen_percent = 100;
+    sides[A].gen_on = 1;
+    wait_cycles(2000);
+    drain({name, ": the fill"}, 20000);
+    foreach (chosen[i]) begin
+      if (!sides[A].expected_dir.holds(first_keys[i]) || !sides[A].expected_dir.holds(second_keys[i])) not_full++;
+    end
+    if (not_full != 0) abort_run($sformatf("%s: %0d of the %0d chosen buckets are not full on A", name, not_full, bucket_count));
+    compare_directories({name, ": after the fill"});
+
+    // B in maintenance, BIST of one slice
+    reg_write_word(B, REG_CONTROL, 32'h1);
+    reg_wait(B, REG_STATUS, STATUS_MAINTENANCE, STATUS_MAINTENANCE, 20000, {name, ": B enters maintenance"});
+    reg_write_word(B, REG_BIST_START, 32'(mask));
+    $display("cycle %0d: %s: B in maintenance, BIST_START written with %02h", cycle, name, mask);
+
+    // K3 into every full bucket, mixed with modifies of the first key and other traffic
+    foreach (chosen[i]) begin
+      away.push_back(sides[A].with_tag(OP_INSERT, extra_keys[i]));
+      if (i % 2 == 0) begin
+        first_keys[i] = make_entry(key_of(first_keys[i]), 14'($urandom), 4'($urandom_range(15, 1)));
+        away.push_back(sides[A].with_tag(OP_MODIFY, first_keys[i]));
+      end
+    end
+    while (away.size() < 3 * bucket_count) begin
+      int bucket = $urandom_range(BUCKETS - 1, 0);
+      if (chosen_bucket.exists(bucket)) continue;
+      away.push_back(sides[A].with_tag(OP_INSERT, make_entry(key_for({$urandom, $urandom}, slice_under_test, bucket), 14'($urandom), 4'($urandom_range(15, 1)))));
+    end
+    repeat (2 * bucket_count) away.push_back(sides[A].gen_command());
+    away.shuffle();
+    host_before = sides[A].sent[FLIT_HOST];
+    foreach (away[i]) sides[A].queue.push_back(away[i]);
+    for (int waited = 0; sides[A].queue.size() != 0 || sides[A].have; waited++) begin
+      @(negedge core_clk);
+      if (waited > 8000) abort_run($sformatf("%s: A's host never got its commands taken (%s)", name, side_state(A)));
+    end
+    $display("cycle %0d: %s: A took %0d commands while B was away, %0d of them inserts of a third key", cycle, name, away.size(),
+             bucket_count);
+    wait_bist_done(mask, name);
+    reg_read_word(B, REG_ERROR, data);
+    if (data[0]) fail($sformatf("%s: ERROR reads %08h, the BIST start was refused", name, data));
+
+    // B drops every record in maintenance
+    for (int waited = 0; sides[A].sent[FLIT_HOST] - host_before < away.size() || sides[A].link.size() != 0; waited++) begin
+      @(negedge core_clk);
+      if (waited > 8000) abort_run($sformatf("%s: A's records never reached B (%s)", name, side_state(A)));
+    end
+    reg_read_word(B, REG_STATUS, data);
+    if ((data & STATUS_MAINTENANCE) == 0) fail($sformatf("%s: B left maintenance before A's records reached it (STATUS %08h)", name, data));
+
+    // the tested slice is empty on both of B's sides
+    -> bank_snapshot;
+    #0.01;
+    if (!slices_drained(B)) fail($sformatf("%s: B has a slice that is not drained after its BIST", name));
+    read_directories(B, b_local, b_mirror);
+    if (b_local.count_slice(slice_under_test) + b_mirror.count_slice(slice_under_test) != 0) begin
+      fail($sformatf("%s: after the BIST B still holds %0d local and %0d mirror ways in slice %0d", name,
+                     b_local.count_slice(slice_under_test), b_mirror.count_slice(slice_under_test), slice_under_test));
+    end
+    $display("cycle %0d: %s: B took A's %0d records in maintenance, slice %0d of its mirror is empty", cycle, name,
+             sides[A].sent[FLIT_HOST] - host_before, slice_under_test);
+
+    // B leaves maintenance, A replays
+    kept_starts = sides[B].starts_kept;
+    replayed = sides[A].sent[FLIT_REPLAY];
+    reg_write_word(B, REG_CONTROL, 32'h0);
+    wait_service({name, ": B leaves maintenance"}, WALK_CAP);
+    $display("cycle %0d: %s: A replayed %0d records into B's mirror", cycle, name, sides[A].sent[FLIT_REPLAY] - replayed);
+    if (sides[A].sent[FLIT_REPLAY] - replayed < away.size()) begin
+      fail($sformatf("%s: A replayed %0d records, fewer than the %0d that B dropped", name, sides[A].sent[FLIT_REPLAY] - replayed, away.size()));
+    end
+    if (sides[B].starts_kept[1] == kept_starts[1] || sides[B].starts_kept[0] != kept_starts[0]) begin
+      fail($sformatf("%s: B's link starts after maintenance did not all carry kept 1", name));
+    end
+    drain({name, ": after B's maintenance"}, 20000);
+    if (sides[A].peer_resets != 0) fail($sformatf("%s: A got %0d peer reset responses", name, sides[A].peer_resets));
+    foreach (extra_keys[i]) begin
+      if (!sides[A].answered.exists(extra_keys[i])) fail($sformatf("%s: A's insert of %016h got no response", name, extra_keys[i]));
+      else if (sides[A].answered[extra_keys[i]] != ST_FULL) answered_otherwise++;
+    end
+    if (answered_otherwise != 0) begin
+      fail($sformatf("%s: %0d of A's %0d inserts into a full bucket were not answered full", name, answered_otherwise, bucket_count));
+    end
+    compare_directories({name, ": after B's maintenance"});
+
+    // B's mirror holds both keys of every full bucket and no third one
+    -> bank_snapshot;
+    #0.01;
+    read_directories(B, b_local, b_mirror);
+    foreach (chosen[i]) begin
+      if (!b_mirror.holds(first_keys[i]) || !b_mirror.holds(second_keys[i])) pairs_missing++;
+      if (b_mirror.find(extra_keys[i]) >= 0) extras_held++;
+    end
+    if (pairs_missing + extras_held != 0) begin
+      fail($sformatf("%s: B's mirror lacks a key of %0d full buckets and holds the third key of %0d", name, pairs_missing, extras_held));
+    end
+
+    // A's core reset: B's restore refills A
+    read_local(A, held, name);
+    $display("cycle %0d: %s: A holds %0d ways, core reset of A", cycle, name, held.count());
+    core_reset_pulse(A);
+    wait_service({name, ": A's core reset"}, WALK_CAP);
+    drain({name, ": A's core reset"}, 20000);
+    read_local(A, restored, name);
+    $display("cycle %0d: %s: A holds %0d ways after its core reset", cycle, name, restored.count());
+    void'(way_differences({name, ": A's directory after its core reset against before it"}, held, restored));
+    foreach (chosen[i]) begin
+      if (restored.find(extra_keys[i]) >= 0) extras_back++;
+      if (!restored.holds(first_keys[i]) || !restored.holds(second_keys[i])) pairs_lost++;
+    end
+    if (extras_back + pairs_lost != 0) begin
+      fail($sformatf("%s: after its core reset A holds the third key of %0d full buckets and lacks a key of %0d", name,
+                     extras_back, pairs_lost));
+    end
+    compare_directories({name, ": after A's core reset"});
+    $display("cycle %0d: case %s: %0d errors", cycle, name, error_count - errors_before);
+  endtask
+
+  // A BIST of one slice, a BIST_START of mask 0, and a BIST under full buckets, each followed by a
+  // core reset of A
   task automatic run_bist_mirror();
     int slice = 1;
     string only = "";
@@ -1200,6 +1382,7 @@ module almond_wcd_pair_tb;
     void'($value$plusargs("bist_case=%s", only));
     if (only == "" || only == "bist_one_slice") bist_mirror_case("bist_one_slice", 8'(1 << slice), slice);
     if (only == "" || only == "bist_mask_zero") bist_mirror_case("bist_mask_zero", 8'h00, slice);
+    if (only == "" || only == "bist_full_bucket") bist_full_bucket_case("bist_full_bucket", slice, 12);
   endtask
 
   // run selection
