@@ -12,7 +12,11 @@ Both levels pass sign-off on the 73e8aab build: SIGNOFF PASS wcd_slice and
 SIGNOFF PASS almond_wcd (run record "almond_wcd: the 73e8aab build, with the
 kept link start"). Every figure below comes from that build's sign-off runs,
 its ECO database or its own checks, unless it names another run. The slice's
-flow stages are those of the 9c7b47a build, whose slice RTL is the same.
+flow stages are those of the 9c7b47a build, whose slice RTL is the same. The
+later 2774eeb build (run record "almond_wcd: the 2774eeb build, a BIST of some
+slices") changed the top's RTL and also passes sign-off on both levels. Its
+own figures are in that record and in the README, and the figures in this
+document were not redone for it.
 
 Hand-off views
 ==============

@@ -247,7 +247,7 @@ bist               ``BIST_START`` refused and flagged outside maintenance and du
                    the first done bit in ``BIST_DONE`` must come at least 2,816
                    core cycles (march and bank clear) after the ``BIST_START``
                    write's ``reg_ack``, and the link starts with seen 0 that end
-                   the maintenance must carry kept 0. In the first, which stays in maintenance,
+                   the maintenance must carry kept 1. In the first, which stays in maintenance,
                    ``peer_rx_ready`` must already be high then, because the clear
                    is over. Last, seven offsets of the ``maintenance_entry``
                    sweep around the fall of ``host_cmd_ready`` (the command

@@ -360,3 +360,17 @@ in :doc:`releases`.
      - 0 on both levels (sign-off drc)
      - top 32,109 synthesized cells (sign-off)
      - top 6,262.5 um2 of cells (sign-off)
+   * - :doc:`almond_wcd_build_2774eeb`
+     - 2774eeb (RTL of e5e92cb: kept bit kept through BIST; empty build,
+       every stage from committed files)
+     - both levels: SIGNOFF PASS wcd_slice (28 passed), SIGNOFF PASS
+       almond_wcd (29 passed); own checks 7 of 8 (top cell area), so make
+       signoff exits with 2
+     - slice +80.0, top +30.2 (sign-off)
+     - 0
+     - slice +11.6, top +2.9 at FF (sign-off)
+     - top 0
+     - 0 judged by sign-off drc on 578 of 2,888 windows; 100 router markers
+       left by the top ECO's detailed route
+     - top 32,588 synthesized cells (sign-off)
+     - top 6,509.9 um2 of cells (sign-off)

@@ -5,19 +5,19 @@ almond_wcd,bench_host_updates_per_kcycle,1000
 almond_wcd,bench_host_updates_per_kcycle_near_round_trip_limit,1000
 almond_wcd,bench_host_updates_per_kcycle_twice_round_trip_limit,546.4
 almond_wcd,bench_partner_records_per_kcycle,858.9
-almond_wcd,cell_area_um2,6262.47
+almond_wcd,cell_area_um2,6509.91
 almond_wcd,core_area_um2,287403
 almond_wcd,die_area_um2,287403
 almond_wcd,excepted_endpoints,792
 almond_wcd,exceptions,7
-almond_wcd,hold_slack_ns,0.000578
+almond_wcd,hold_slack_ns,0.002936
 almond_wcd,max_delays_ns,1.176
 almond_wcd,period_ns,1.176
-almond_wcd,power_mw,275.28
-almond_wcd,setup_slack_ns,0.013726
-almond_wcd,synth_cells,32109
-almond_wcd,timed_endpoints,37592
-almond_wcd,wire_length_um,602794
+almond_wcd,power_mw,276.685
+almond_wcd,setup_slack_ns,0.030156
+almond_wcd,synth_cells,32588
+almond_wcd,timed_endpoints,37608
+almond_wcd,wire_length_um,766088
 wcd_slice,bench_cycles,12830
 wcd_slice,bench_host_to_peer_latency_cycles,7
 wcd_slice,bench_host_updates_per_kcycle,1000

@@ -9,112 +9,140 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 (`almond_wcd`) and one hardened slice (`wcd_slice`) placed eight times, with
 40 SRAMs, using OpenROAD-flow-scripts and the project's Tcl hooks.
 
-![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco_73e8aab.png)
+![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco_2774eeb.png)
 
-**Status.** Both levels of the build from commit 73e8aab are signed off:
-SIGNOFF PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed)
-with `signoff run --record`, and SIGNOFF PASS on both levels (29 and 30 passed)
-with `signoff run --release` on the same databases. The project's own checks
-pass 7 of 8: the top's design figures fail on cell area, 6,262.5 um2 against
-release 1.1's bar of 5,950 um2, 312.5 um2 (5.3%) over. `make handoff` wrote 29
-files from this build, and its GDS check passed 4 of 4. The scripted ECO
-(`make top-eco`) is part of the flow, and the layout has no change outside it.
-The design and the flow's stages are as at 73e8aab, and the figures below come
-from that build unless a row says otherwise.
+**Status.** Both levels of the build from commit 2774eeb are SIGNOFF PASS:
+wcd_slice (28 passed) and almond_wcd (29 passed), from `make signoff RECORD=1`
+on an empty build folder (runs/almond_wcd_build_2774eeb.rst). Its RTL is that
+of e5e92cb, which keeps the mirror equal to the partner's directory after a
+BIST of some slices or of none. The project's own checks pass 7 of 8: the
+top's design figures fail on cell area, 6,509.9 um2 against release 1.1's bar
+of 5,950 um2, so `make signoff` exits with status 2 and the build is not
+signed off as a whole. The top's ECO left 100 router markers (18 of them
+shorts between signal nets) that sign-off's `drc`, which samples 578 of the
+die's 2,888 windows, did not judge; they are an open fault of this layout.
+The whole layout was run again from synthesis, so no ECO script or patch
+outside the flow is needed, and the scripted ECO (`make top-eco`) is part of
+it. The figures below come from this build unless a row says otherwise.
 
-A clean checkout of 62400c2 ran `make signoff` on this machine in 6 h 11 min
-and is not signed off (runs/clean_run_62400c2.rst). The slice is SIGNOFF PASS,
-but the top is SIGNOFF FAIL on `rtl` (7 of 213 outputs differ from the RTL),
-the top's scan simulation reached its 1,500 s time-out, and the top's design
-figures fail on cell area as above, so `make` exits with status 2. Its other
-figures equal the 73e8aab build's. The causes of the first two were not traced.
+The build ran as two make invocations (the slice first, then `make signoff`,
+which found the slice's stages unchanged), 3 h 24 min in all. The earlier
+clean checkout of 62400c2 on a slower machine failed the top's `rtl` check
+(87 points unproved) and reached the top scan simulation's 1,500 s time-out
+(runs/clean_run_62400c2.rst). Commit bde1b2c doubles the sign-off time-outs
+of the top and gives its netlist simulations 4,000 s; on this build `rtl`
+passed in 1,677 s and the scan simulation in 1,112 s. Whether the earlier
+failure was only slowness was not shown on the slower machine.
 
 ## Targets and results
 
-Figures of the 73e8aab build: its sign-off runs (runs/reports/wcd_slice_signoff_73e8aab.txt,
-runs/reports/almond_wcd_signoff_73e8aab.txt) and own checks
-(runs/reports/own_checks_73e8aab.txt).
+Figures of the 2774eeb build: its sign-off runs and own checks
+(runs/reports/build_2774eeb.txt, runs/almond_wcd_build_2774eeb.rst).
 
 | Target (specification) | Result | Run | State |
 |---|---|---|---|
-| Core clock 850 MHz at SS, setup | slice +80.0 ps; top +13.7 ps | sign-off, 73e8aab | met |
-| Hold at every corner | slice +11.6 ps; top +16.5 ps (SS), +11.1 ps (TT), +0.6 ps (FF) | sign-off, 73e8aab | met |
-| Modes func and shift, all corners | slice 36 of 36 slack items; top 30 of 30 | sign-off, 73e8aab | met |
-| Management clock, asynchronous crossings | `crossings` passes on both levels | sign-off, 73e8aab | met |
-| Port budgets 470 / 590 ps, 5 ns | `sdc` and `constrained` pass on both levels | sign-off, 73e8aab | met |
-| Port register skew, 5% of the period (58.8 ps) | slice 37.9 ps, top 21.0 ps at SS (top `core_clk` port registers -18.6 to +14.1 ps from the mean) | sign-off and own design figures, 73e8aab | met |
-| Slew 320 ps, clock-pin slew 60 ps at TT | `electrical` passes on both levels; clock-pin slew slice 46.7 ps, top 41.6 ps | sign-off, 73e8aab | met |
-| SLVT at most 28% of cells | slice 18.0% (bc1665f slice; not counted on the slice built since), top 10.5% | own design figures | met |
-| Slice utilization 53% | 53.6% | own design figures, 73e8aab | met |
-| Die area at RTL freeze (slice 19,660 um2, top 287,410 um2 bounding box) | 19,656 um2 and 287,403 um2 | sign-off, 73e8aab | met |
-| Top channels at most 12 um | 12.00 um widest | own design figures, 73e8aab | met |
-| Host to first flit at most 11 cycles | 7 cycles (bench), 7 register stages (netlist) | bench run `latency` and own design figures, 73e8aab | met |
-| One host update per cycle | 1000 updates per 1000 cycles | bench run `workload`, sign-off, 73e8aab | met |
-| Static IR drop, 3% at 1.25 x peak (0.6% slice, 1.8% top at 1.0 x) | slice 0.39% / 0.40%; top VDD 1.64%, VSS 1.30% | sign-off, 73e8aab | met |
-| Slice 23,000 cells (WINDOW_DEPTH 8 to 24) | WINDOW_DEPTH 14: 23,214 synthesized | sign-off, 73e8aab | set |
-| Top's own logic 17,000 cells | 32,109 synthesized; 37,257 placed cells with 1,129 hold cells and 2,185 clock cells | sign-off and own design figures, 73e8aab | over the estimate |
-| Coverage 90% lines and branches | top bench 98.5% lines, 98.1% branches; slice pass | sign-off, 73e8aab | met |
-| Scan shift, BIST, four-state reset on the final netlists | 36 of 36 top chains, 4 of 4 slice chains, BIST 20 of 20 with the planted fault caught, reset 5 of 5 (top) and 6 of 6 (slice) | own checks, 73e8aab | met |
-| Flat timing, both modes, SS and FF | func SS setup +13.7 / hold +16.5 ps; func FF setup +325.2 / hold +0.6 ps; shift SS hold +17.1 ps; shift FF hold +9.1 ps | own check, 73e8aab | met |
-| DRC, LVS | pass on both levels (top: 0 markers judged; 411,371 markers in rules that stock blocks break too are not judged) | sign-off, 73e8aab | met |
+| Core clock 850 MHz at SS, setup | slice +80.0 ps; top +30.2 ps | sign-off, 2774eeb | met |
+| Hold at every corner | slice +11.6 ps; top +26.1 ps (SS), +14.8 ps (TT), +2.9 ps (FF) | sign-off, 2774eeb | met |
+| Modes func and shift, all corners | slice 36 of 36 slack items; top 30 of 30 | sign-off, 2774eeb | met |
+| Management clock, asynchronous crossings | `crossings` passes on both levels | sign-off, 2774eeb | met |
+| Port budgets 470 / 590 ps, 5 ns | `sdc` and `constrained` pass on both levels | sign-off, 2774eeb | met |
+| Port register skew, 5% of the period (58.8 ps) | slice 37.9 ps, top 25.1 ps at SS (top `core_clk` port registers -22.9 to +20.0 ps from the mean) | sign-off and own design figures, 2774eeb | met |
+| Slew 320 ps, clock-pin slew 60 ps at TT | `electrical` passes on both levels; clock-pin slew slice 46.7 ps, top 53.6 ps | sign-off, 2774eeb | met |
+| SLVT at most 28% of cells | slice 18.4%, top 11.1% | own design figures, 2774eeb | met |
+| Slice utilization 53% | 53.6% | own design figures, 2774eeb | met |
+| Die area at RTL freeze (slice 19,660 um2, top 287,410 um2 bounding box) | 19,656 um2 and 287,403 um2 | sign-off, 2774eeb | met |
+| Top channels at most 12 um | 12.00 um widest | own design figures, 2774eeb | met |
+| Host to first flit at most 11 cycles | 7 cycles (bench), 7 register stages (netlist) | bench run `latency` and own design figures, 2774eeb | met |
+| One host update per cycle | 1000 updates per 1000 cycles | bench run `workload`, sign-off, 2774eeb | met |
+| Static IR drop, 3% at 1.25 x peak (0.6% slice, 1.8% top at 1.0 x) | slice 0.39% / 0.40%; top VDD 1.46%, VSS 1.26% | sign-off, 2774eeb | met |
+| Slice 23,000 cells (WINDOW_DEPTH 8 to 24) | WINDOW_DEPTH 14: 23,214 synthesized | sign-off, 2774eeb | set |
+| Top's own logic 17,000 cells | 32,588 synthesized; 38,825 cells counted by the design figures, with 1,014 hold cells and 2,267 clock cells | sign-off and own design figures, 2774eeb | over the estimate |
+| Coverage 90% lines and branches | top bench 98.5% lines, 98.1% branches; slice 97.3% and 97.3% | sign-off, 2774eeb | met |
+| Scan shift, BIST, four-state reset on the final netlists | 36 of 36 top chains, 4 of 4 slice chains, BIST 20 of 20 with the planted fault caught, reset 5 of 5 (top) and 6 of 6 (slice) | own checks, 2774eeb | met |
+| Flat timing, both modes, SS and FF | func SS setup +30.2 / hold +26.1 ps; func FF setup +266.3 / hold +2.9 ps; shift SS hold +33.9 ps; shift FF hold +7.5 ps | own check, 2774eeb | met |
+| DRC, LVS | pass on both levels (top: deck on 578 of 2,888 windows, 0 markers judged, 413,057 in rules that stock blocks break too not judged); the top ECO's router left 100 markers | sign-off, 2774eeb | open (router markers) |
 
 Release 1.1 targets (deferred), against release 1.0's figures where a target
 refers to them. The 73e8aab column comes from that build's record
-(runs/almond_wcd_build_73e8aab.rst) and own checks:
+(runs/almond_wcd_build_73e8aab.rst) and own checks, the 2774eeb column from
+this build's:
 
-| Target of release 1.1 | Release 1.0 | 73e8aab build |
-|---|---|---|
-| Top hold (delay) cells, at most 2,000 | 7,711 | 1,129, met |
-| Top clock cells, not more than 2,414 | 2,414 | 2,185, met |
-| Clock power at TT, not more than 5.92 mW | 5.92 mW | 6.294 mW, missed |
-| Top `cell_area_um2`, at most 5,950 | 6,406.9 | 6,262.5, missed (Open) |
-| Top's own power, less than 16.73 mW | 16.73 mW | 17.34 mW, missed |
-| `core_clk` mean latency at SS, at most 700 ps | 845.2 ps | 558.9 ps, met |
-| Hold at FF, setup at SS, not less than +1.1 / +8.8 ps | +1.1 / +8.8 ps | +0.6 / +13.7 ps, hold missed |
-| IR drop at the top, 1.8% | 1.56% | 1.636%, met |
-| Clock-pin slew at TT, 60 ps | met | 41.6 ps, met |
-| One clean `make signoff`, then `make handoff`, under 6 hours | about 9 hours | 62400c2: `make signoff` 6 h 11 min, not signed off; `make handoff` not run |
+| Target of release 1.1 | Release 1.0 | 73e8aab build | 2774eeb build |
+|---|---|---|---|
+| Top hold (delay) cells, at most 2,000 | 7,711 | 1,129, met | 1,014, met |
+| Top clock cells, not more than 2,414 | 2,414 | 2,185, met | 2,267, met |
+| Clock power at TT, not more than 5.92 mW | 5.92 mW | 6.294 mW, missed | not measured |
+| Top `cell_area_um2`, at most 5,950 | 6,406.9 | 6,262.5, missed | 6,509.9, missed (Open) |
+| Top's own power, less than 16.73 mW | 16.73 mW | 17.34 mW, missed | not measured |
+| `core_clk` mean latency at SS, at most 700 ps | 845.2 ps | 558.9 ps, met | 563.0 ps, met |
+| Hold at FF, setup at SS, not less than +1.1 / +8.8 ps | +1.1 / +8.8 ps | +0.6 / +13.7 ps, hold missed | +2.9 / +30.2 ps, met |
+| IR drop at the top, 1.8% | 1.56% | 1.636%, met | 1.456%, met |
+| Clock-pin slew at TT, 60 ps | met | 41.6 ps, met | 53.6 ps, met |
+| One clean `make signoff`, then `make handoff`, under 6 hours | about 9 hours | 62400c2: `make signoff` 6 h 11 min, not signed off; `make handoff` not run | empty build, two make runs, 3 h 24 min; cell area fails it; `make handoff` not run |
 
-The top's logic is larger than at release 1.0 (32,109 synthesized cells
+The top's logic is larger than at release 1.0 (32,588 synthesized cells
 against 28,449), so the power and area rows compare different designs.
 
 ## Sign-off
 
 | Level | Commit | Signed off by |
 |---|---|---|
+| both, 2774eeb build | 2774eeb (RTL of e5e92cb) | `make signoff RECORD=1` on an empty build (slice stages by `make signoff-slice-views` just before): SIGNOFF PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed); own checks 7 of 8 (cell area), so not signed off as a whole; 100 router markers after the top ECO; `make handoff` not run (runs/almond_wcd_build_2774eeb.rst, runs/reports/build_2774eeb.txt) |
 | both, 73e8aab build | 73e8aab | `signoff run --record`: SIGNOFF PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed); `signoff run --release`: SIGNOFF PASS wcd_slice (29 passed) and SIGNOFF PASS almond_wcd (30 passed); own checks 7 of 8 (cell area); `make handoff` 29 files, GDS check 4 of 4 (runs/almond_wcd_build_73e8aab.rst, runs/reports/) |
 | both, clean checkout | 62400c2 | `make signoff`: SIGNOFF PASS wcd_slice (28 passed), SIGNOFF FAIL almond_wcd (28 passed, failed: rtl); own checks 6 of 8 (top scan time-out, cell area); not signed off (runs/clean_run_62400c2.rst) |
 | both (release 1.0) | 4acdb43 | clean checkout: `make signoff` SIGNOFF PASS on the slice (29 passed) and the top (30 passed), own checks 8 of 8, `signoff run --release` PASS on each level |
 
 The 73e8aab build ran the steps of `make signoff` by hand (stage times in
-runs/reports/stage_times_73e8aab.tsv), not from a clean checkout.
+runs/reports/stage_times_73e8aab.tsv), not from a clean checkout. The 2774eeb
+build started from an empty build folder on a fresh checkout, but in two make
+runs and with the RTL change written while the slice was being laid out.
 `signoff/pending` is empty. Earlier builds and releases are listed in
 runs/releases.rst.
 
 ## Open
 
-- The top's cell area is 6,262.5 um2, 312.5 um2 over release 1.1's bar of
+- The top ECO's detailed route leaves 100 router markers in the 2774eeb
+  build: 18 shorts between signal nets (14 on M2), 52 of the cut spacing
+  table on V3 to V6, 15 end-of-line and 11 metal spacing markers, 4 others.
+  The router reached 100 in three iterations and kept them for the rest of
+  its 64, in both ECO rounds. The stage does not fail on them, sign-off's
+  `drc` ran on 578 of 2,888 windows and passed, and its `lvs` traced the metal
+  to the cells' pins and passed. The clean run of 62400c2 ended with 1,468
+  such markers. A probe that rerouted the 70 nets named in the markers, in a
+  copy of the database, could not finish in the session, so no fix is in the
+  ECO script (runs/almond_wcd_build_2774eeb.rst).
+- The top's cell area is 6,509.9 um2, 559.9 um2 over release 1.1's bar of
   5,950 um2, which was set for a top of 28,449 synthesized cells; the top now
-  has 32,109. The 8,250 scan flip-flops, the library's smallest, take 48% of
-  it (full scan is required, and 3,200 of them hold the commit table), and
-  every other gate has its smallest allowed size. Four trials missed the bar;
-  they and what each gained are in runs/almond_wcd_area_trials.rst.
-- The top's own logic synthesizes to 32,117 cells in the flow's report (32,109
-  in sign-off's count), well over its 17,000-cell estimate, most of it in the
-  commit table.
+  has 32,588. On the 73e8aab build the 8,250 scan flip-flops, the library's
+  smallest, took 48% of it (full scan is required, and 3,200 of them hold the
+  commit table), and every other gate had its smallest allowed size. Four
+  trials missed the bar (runs/almond_wcd_area_trials.rst). `make signoff`
+  exits with status 2 for this miss alone, with both levels SIGNOFF PASS.
+- The 2774eeb build's top has 247 um2 more cell area, 479 more synthesized
+  cells and 27% more wire (766,088 um, already 765,899 um after the route
+  stage) than the 73e8aab build. The RTL change of e5e92cb adds eight
+  registers and a few gates, which does not explain it. Not traced.
+- The top's own logic synthesizes to 32,588 cells, well over its 17,000-cell
+  estimate, most of it in the commit table.
 - Release 1.1 (a common clock trunk and scan order by clock leaf) is deferred:
-  its clock power, the top's own power, cell area and hold at FF miss the
-  table above.
-- The clean-checkout `make signoff` of 62400c2 fails the top's `rtl` check
-  (7 outputs, 71 register next states and 56 macro inputs reported different
-  from the RTL) and the top's scan simulation (time-out at 1,500 s, where the
-  73e8aab build's took 1,044 s). Neither was rerun or traced, so the last
-  clean-checkout sign-off is still release 1.0's.
-- The top ECO's detailed route ended with 1,468 router violations (mostly
-  shorts on M2 to M4) in the clean run, while sign-off's `drc` passes. Its
-  wire and vias equal the 73e8aab ECO's, whose router log is gone.
-- `make signoff` exits with status 2 as long as any own check fails, so the
-  cell area miss alone fails it even with both levels SIGNOFF PASS.
+  its cell area misses, and its clock power and the top's own power were not
+  measured on the 2774eeb build (the 73e8aab build missed both). `make
+  handoff` was not run on the 2774eeb build.
+- Whether the 62400c2 clean run's `rtl` failure and scan time-out came only
+  from that machine's slowness was not shown there. On this machine both
+  passed with the longer time-outs of bde1b2c.
+- The amended BIST rules leave two double-loss windows that the block does
+  not prevent or report (document "Almond-WCD design review", "BIST of some
+  slices"): a core reset or BIST of the partner before the partner's resync
+  has refilled the mirror slices that a BIST emptied, and a maintenance with
+  BIST while a walk is still running. The integration notes require `STATUS`
+  [5] to read 0 on both sides before a maintenance request for BIST.
+- Only the pair bench (`bist_mirror`) checks the rule that an emptied mirror
+  slice takes no update before the partner's end marker. The runs of the
+  sign-off bench pass on RTL without it, because their partner model streams
+  updates only after its own resync, so a mutant there would survive the
+  bench. The partner model has no BIST and applies every update to its
+  mirror. `bist_mirror` tests a BIST of one slice on one side only.
 - The bench's reference model counts a replayed record that does not follow
   the one before it as another replay, so it checks neither the order of
   replayed records nor a replay that goes on after a partner restart. Only the
@@ -123,20 +151,17 @@ runs/releases.rst.
   a replay still in the transmit pipeline at a restart would be reported as an
   error on correct RTL. That case fills the pipeline with new records to avoid
   it.
-- Hold at FF is +0.6 ps, below release 1.0's +1.1 ps that release 1.1 asks
-  not to lose. It meets the specification.
 - The sign-off bench holds twelve runs, so `ack_head`, `walk_stall` and
   `maintenance_entry` run in its extra bench, which a release does not count,
-  and the two-copy bench (`make sim-pair`, both `ARM_STAGES` settings) runs
-  only in CI. `make sim` takes about 42 s for all 33 runs on an idle machine,
-  an estimate scaled from a loaded run; sign-off advises 40 s for its own
-  twelve.
-- `wcd_window` (252 s) and `wcd_link_two_updates` (214 s) ran close to the
-  models' 300 s limit, two models at a time on a loaded machine. The
-  second-failure run holds one host update, on A only, to stay inside the
-  limit, and leaves out a core reset or BIST of a side while the partner's
-  mirror is still empty from the partner's own, a double loss that no
-  protocol restores (document "Protocol models").
+  and the two-copy bench (`make sim-pair`, both `ARM_STAGES` settings, ten
+  runs) runs only in CI. The time of `make sim` for all 35 runs was not
+  measured; sign-off advises 40 s for its own twelve.
+- `wcd_link_maintenance` (238 s), `wcd_link_two_updates` (240 s) and
+  `wcd_window` (228 s) ran close to the models' 300 s limit on a machine that
+  was also routing. The second-failure run holds one host update, on A only,
+  to stay inside the limit, and leaves out a core reset or BIST of a side
+  while the partner's mirror is still empty from the partner's own, a double
+  loss that no protocol restores (document "Protocol models").
 - Mutants 2, 13 and 98 survive the top's function checks, since the bench
   cannot see inside the design. `make formal` proves that mutant 2 changes no
   output of `wcd_resync`, and `make formal-mutants` fails the rules that 13
