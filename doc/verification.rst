@@ -631,8 +631,9 @@ Running
 
 ``make sim`` builds both benches under ``build/tb/`` and runs the fifteen runs
 of this bench and the ten runs of the pair bench at both ``ARM_STAGES``
-settings, printing one line each with its verdict, time and figures. On an
-idle machine they take about 42 s together. Sign-off runs twelve runs of this
+settings, printing one line each with its verdict, time and figures. On
+commit 8fa8c72 the 35 runs took 64 s together after a build of about 18
+minutes (6 Verilator threads, with a 3-thread router job beside them). Sign-off runs twelve runs of this
 bench in its own bench and the other three in its extra bench.
 ``TB_SEED=N`` selects another seed (1 by default). ``make sim-NAME``
 runs one. Each run's log is ``build/tb/run.NAME.log``. The build uses the same

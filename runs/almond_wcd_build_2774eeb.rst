@@ -98,6 +98,15 @@ passed, and its ``lvs`` traced the GDS's metal to the cells' pins and passed.
 Neither says that the markers are false, so they stand as an open fault of
 this layout.
 
+Only 4 of the 100 markers lie within 1 um of a cell that the ECO added (a
+``*eco*`` name) and 18 within 1 um of a slice. Most lie in the commit table's
+dense logic (x 345 to 395 um) and among the repeaters of the south channel
+(y below 10 um). The ECO's first routing iteration gave 9,756 markers and
+766,670 um of wire, so the router redid far more than the 982 nets whose
+wires the ECO removed, and the route stage had ended at 0 on the same
+placement apart from the ECO's cells. Why the ECO's run stops converging was
+not found.
+
 A probe outside the flow removed the wires of the 70 signal nets named in the
 markers, in a copy of the final database, and ran the detailed router again on
 3 threads. The router rerouted the whole top rather than those nets (1,266

@@ -154,8 +154,9 @@ runs/releases.rst.
 - The sign-off bench holds twelve runs, so `ack_head`, `walk_stall` and
   `maintenance_entry` run in its extra bench, which a release does not count,
   and the two-copy bench (`make sim-pair`, both `ARM_STAGES` settings, ten
-  runs) runs only in CI. The time of `make sim` for all 35 runs was not
-  measured; sign-off advises 40 s for its own twelve.
+  runs) runs only in CI. `make sim` passed all 35 runs on 8fa8c72 in 64 s
+  of simulation after an 18-minute build; sign-off advises 40 s for its own
+  twelve.
 - `wcd_link_maintenance` (238 s), `wcd_link_two_updates` (240 s) and
   `wcd_window` (228 s) ran close to the models' 300 s limit on a machine that
   was also routing. The second-failure run holds one host update, on A only,
