@@ -108,10 +108,17 @@ placement apart from the ECO's cells. Why the ECO's run stops converging was
 not found.
 
 A probe outside the flow removed the wires of the 70 signal nets named in the
-markers, in a copy of the final database, and ran the detailed router again on
-3 threads. The router rerouted the whole top rather than those nets (1,266
-markers after its first iteration), so the probe could not finish before the
-session's end, and no fix went into the ECO script.
+markers, in a copy of the final database, and ran the detailed router again.
+On 14 threads it went through 1,266, 61, 27, 4, 4 and 0 markers in 966 s.
+The step is now part of the ECO's reroute (``reroute_markers`` in
+``flow/common/eco_tools.tcl``): after each detailed route the wires of the
+signal nets named in the markers are removed and the router runs again, twice
+at most, and markers left after that, or markers that name no signal net,
+stop the stage. Run as committed on another copy of the database, it cleared
+the 100 markers in 857 s, and a report whose only marker named the supplies
+stopped it. No layout has run with it yet, so the figures above come from the
+ECO without it, and the next ``make signoff`` redoes the ECO of both levels
+(the slice's ECO ended at 0 markers, so the step does nothing there).
 
 Not run
 =======

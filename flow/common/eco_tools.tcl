@@ -395,6 +395,42 @@ proc detailed_route_retry {args} {
   }
 }
 
+# Reroute the nets of the markers that the router left
+# The top's ECO route kept 100 markers, 18 of them shorts, from its third
+# iteration to its 64th. With the wires of every signal net named in them
+# removed, the router cleared them all in six iterations on a copy of that
+# database. A marker still left after two such passes stops the stage.
+proc reroute_markers {report args} {
+  set block [ord::get_db_block]
+  for {set pass 1} {1} {incr pass} {
+    set in [open $report r]
+    set text [read $in]
+    close $in
+    set count [regexp -all {violation type:} $text]
+    if {!$count} return
+    if {$pass > 2} {
+      error "eco: $count router markers left after two passes, see $report"
+    }
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets $net
+      }
+    }
+    set nets [lsort -unique $nets]
+    if {![llength $nets]} {
+      error "eco: $count router markers name no signal net, see $report"
+    }
+    destroy_wires $nets
+    puts "eco: $count router markers, pass $pass reroutes their [llength $nets] signal nets"
+    log_cmd detailed_route {*}$args
+  }
+}
+
 # Legalize the edited cells and reroute their nets
 # Every other cell is locked, so only new and resized cells move. The wires of each
 # net whose pins changed are removed, and global and detailed routing redo them.
@@ -450,6 +486,7 @@ proc reroute {edited nets args} {
   } else {
     log_cmd detailed_route {*}$route_args
   }
+  reroute_markers $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$route_args
   puts "eco: detailed routing took [expr {[clock seconds] - $start}] s"
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"

@@ -108,9 +108,11 @@ runs/releases.rst.
   its 64, in both ECO rounds. The stage does not fail on them, sign-off's
   `drc` ran on 578 of 2,888 windows and passed, and its `lvs` traced the metal
   to the cells' pins and passed. The clean run of 62400c2 ended with 1,468
-  such markers. A probe that rerouted the 70 nets named in the markers, in a
-  copy of the database, could not finish in the session, so no fix is in the
-  ECO script (runs/almond_wcd_build_2774eeb.rst).
+  such markers. Removing the wires of the 70 nets named in them and routing
+  again cleared all 100 on a copy of the database (857 s on 14 threads), and
+  that step is now in the ECO script (`reroute_markers`, commit after
+  0e71d75), which stops the stage if markers remain. No layout has run with
+  it yet (runs/almond_wcd_build_2774eeb.rst).
 - The top's cell area is 6,509.9 um2, 559.9 um2 over release 1.1's bar of
   5,950 um2, which was set for a top of 28,449 synthesized cells; the top now
   has 32,588. On the 73e8aab build the 8,250 scan flip-flops, the library's
