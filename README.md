@@ -110,8 +110,8 @@ runs/releases.rst.
   to the cells' pins and passed. The clean run of 62400c2 ended with 1,468
   such markers. Removing the wires of the 70 nets named in them and routing
   again cleared all 100 on a copy of the database (857 s on 14 threads), and
-  that step is now in the ECO script (`reroute_markers`, commit after
-  0e71d75), which stops the stage if markers remain. No layout has run with
+  that step is now in the ECO script (`reroute_markers`, commit
+  5aafcfa), which stops the stage if markers remain. No layout has run with
   it yet (runs/almond_wcd_build_2774eeb.rst).
 - The top's cell area is 6,509.9 um2, 559.9 um2 over release 1.1's bar of
   5,950 um2, which was set for a top of 28,449 synthesized cells; the top now
