@@ -633,8 +633,9 @@ Running
 of this bench and the ten runs of the pair bench at both ``ARM_STAGES``
 settings, printing one line each with its verdict, time and figures. On
 commit 8fa8c72 the 35 runs took 64 s together after a build of about 18
-minutes (6 Verilator threads, with a 3-thread router job beside them). Sign-off runs twelve runs of this
-bench in its own bench and the other three in its extra bench.
+minutes (6 Verilator threads, with a 3-thread router job beside them).
+Sign-off runs twelve runs of this bench in its own bench and the other three
+in its extra bench.
 ``TB_SEED=N`` selects another seed (1 by default). ``make sim-NAME``
 runs one. Each run's log is ``build/tb/run.NAME.log``. The build uses the same
 Verilator options as sign-off (``--binary --timing``, unique X initial values)

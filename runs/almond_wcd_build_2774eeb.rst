@@ -93,8 +93,9 @@ and stayed there for the rest of its 64, and the second round's route (266
 nets) did the same. ``6_eco_drc.rpt`` lists 100: 52 of the cut spacing table
 on V3 to V6, 18 shorts (14 on M2), 15 end-of-line rules on M2, M3 and M6, 11
 metal spacing, 3 rechecks and 1 cut short. The shorts name pairs of signal
-nets. The stage does not check the router's count, so it passed. Sign-off's ``drc`` ran the deck on 578 of the die's 2,888 windows and
-passed, and its ``lvs`` traced the GDS's metal to the cells' pins and passed.
+nets. At 2774eeb the stage did not check the router's count, so it passed.
+Sign-off's ``drc`` ran the deck on 578 of the die's 2,888 windows and passed,
+and its ``lvs`` traced the GDS's metal to the cells' pins and passed.
 Neither says that the markers are false, so they stand as an open fault of
 this layout.
 
@@ -124,5 +125,4 @@ Not run
 =======
 
 ``make handoff``, a ``--release`` run of either level, the clock power and the
-top's own power of release 1.1 (which need the power report by clock), and a
-second clean checkout.
+top's own power of release 1.1, and a second clean checkout.
