@@ -374,3 +374,16 @@ in :doc:`releases`.
        left by the top ECO's detailed route
      - top 32,588 synthesized cells (sign-off)
      - top 6,509.9 um2 of cells (sign-off)
+   * - :doc:`clean_run_15e9019` (top ECO stopped)
+     - 15e9019 (clean checkout, empty build folder; first layout with the
+       ECO's marker step of 5aafcfa)
+     - slice: sign-off, SIGNOFF PASS wcd_slice (28 passed); top: its ECO
+       stopped on 100 router markers after two marker passes, not signed off
+     - slice +80.0 (sign-off); top +31.1 before the ECO's edits
+     - 0
+     - slice +11.6 (sign-off); top -0.1 at FF before the ECO's edits
+     - top 0
+     - slice ECO 0 router markers; top route stage 0; top ECO 100 before and
+       after the marker step's two passes
+     - top 32,596 synthesized cells
+     - \-

@@ -11,28 +11,31 @@ acknowledged. The block is built in ASAP7 at 850 MHz as a top level
 
 ![Top level after its ECO (M7 to M9 hidden)](runs/pictures/almond_wcd_eco_2774eeb.png)
 
-**Status.** Both levels of the build from commit 2774eeb are SIGNOFF PASS:
-wcd_slice (28 passed) and almond_wcd (29 passed), from `make signoff RECORD=1`
-on an empty build folder (runs/almond_wcd_build_2774eeb.rst). Its RTL is that
-of e5e92cb, which keeps the mirror equal to the partner's directory after a
-BIST of some slices or of none. The project's own checks pass 7 of 8: the
-top's design figures fail on cell area, 6,509.9 um2 against release 1.1's bar
-of 5,950 um2, so `make signoff` exits with status 2 and the build is not
-signed off as a whole. The top's ECO left 100 router markers (18 of them
-shorts between signal nets) that sign-off's `drc`, which samples 578 of the
-die's 2,888 windows, did not judge; they are an open fault of this layout.
-The whole layout was run again from synthesis, so no ECO script or patch
-outside the flow is needed, and the scripted ECO (`make top-eco`) is part of
-it. The figures below come from this build unless a row says otherwise.
+**Status.** Not signed off. The last finished layout of both levels is the
+build from commit 2774eeb (runs/almond_wcd_build_2774eeb.rst), whose RTL is
+that of e5e92cb, which keeps the mirror equal to the partner's directory after
+a BIST of some slices or of none. Its sign-off gave SIGNOFF PASS on wcd_slice
+(28 passed) and almond_wcd (29 passed), but its top ECO left 100 router
+markers, 18 of them shorts between signal nets, that sign-off's `drc`, which
+samples 578 of the die's 2,888 windows, did not judge. They are an open fault
+of that layout. The project's own checks passed 7 of 8 there: the top's
+design figures fail on cell area, 6,509.9 um2 against release 1.1's bar of
+5,950 um2, which stands in `signoff/pending`, and `make signoff` exits with
+status 2 for it.
 
-The build ran as two make invocations (the slice first, then `make signoff`,
-which found the slice's stages unchanged), 3 h 24 min in all. The earlier
-clean checkout of 62400c2 on a slower machine failed the top's `rtl` check
-(87 points unproved) and reached the top scan simulation's 1,500 s time-out
-(runs/clean_run_62400c2.rst). Commit bde1b2c doubles the sign-off time-outs
-of the top and gives its netlist simulations 4,000 s; on this build `rtl`
-passed in 1,677 s and the scan simulation in 1,112 s. Whether the earlier
-failure was only slowness was not shown on the slower machine.
+The flow of commit 5aafcfa and later, whose top and slice ECOs reroute the
+nets of the router's leftover markers and stop if any remain, has no finished
+top layout. A `make signoff RECORD=1` of 15e9019 on an empty build ran the
+slice to SIGNOFF PASS (28 passed, its ECO ended with 0 router markers) and the
+top to its ECO, which stopped on its own check with the same 100 router
+markers after the marker step's two passes, so the top was not signed off
+(runs/clean_run_15e9019.rst). The figures
+below come from the 2774eeb build unless a row says otherwise. The whole
+layout is made by `make signoff` from synthesis, so no ECO script or patch
+outside the flow is needed.
+
+The 2774eeb build ran as two make invocations (the slice first, then `make
+signoff`, which found the slice's stages unchanged), 3 h 24 min in all.
 
 ## Targets and results
 
@@ -87,6 +90,7 @@ against 28,449), so the power and area rows compare different designs.
 
 | Level | Commit | Signed off by |
 |---|---|---|
+| both, clean checkout | 15e9019 | `make signoff RECORD=1` on an empty build; the top ECO stopped on 100 router markers: SIGNOFF PASS wcd_slice (28 passed), slice own checks 3 of 3; top not signed off (runs/clean_run_15e9019.rst) |
 | both, 2774eeb build | 2774eeb (RTL of e5e92cb) | `make signoff RECORD=1` on an empty build (slice stages by `make signoff-slice-views` just before): SIGNOFF PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed); own checks 7 of 8 (cell area), so not signed off as a whole; 100 router markers after the top ECO; `make handoff` not run (runs/almond_wcd_build_2774eeb.rst, runs/reports/build_2774eeb.txt) |
 | both, 73e8aab build | 73e8aab | `signoff run --record`: SIGNOFF PASS wcd_slice (28 passed) and SIGNOFF PASS almond_wcd (29 passed); `signoff run --release`: SIGNOFF PASS wcd_slice (29 passed) and SIGNOFF PASS almond_wcd (30 passed); own checks 7 of 8 (cell area); `make handoff` 29 files, GDS check 4 of 4 (runs/almond_wcd_build_73e8aab.rst, runs/reports/) |
 | both, clean checkout | 62400c2 | `make signoff`: SIGNOFF PASS wcd_slice (28 passed), SIGNOFF FAIL almond_wcd (28 passed, failed: rtl); own checks 6 of 8 (top scan time-out, cell area); not signed off (runs/clean_run_62400c2.rst) |
@@ -96,23 +100,30 @@ The 73e8aab build ran the steps of `make signoff` by hand (stage times in
 runs/reports/stage_times_73e8aab.tsv), not from a clean checkout. The 2774eeb
 build started from an empty build folder on a fresh checkout, but in two make
 runs and with the RTL change written while the slice was being laid out.
-`signoff/pending` is empty. Earlier builds and releases are listed in
+`signoff/pending` holds one row, the top's cell area (own check
+`design-figures-top`), with the 2774eeb figure. Earlier builds and releases are listed in
 runs/releases.rst.
 
 ## Open
 
-- The top ECO's detailed route leaves 100 router markers in the 2774eeb
-  build: 18 shorts between signal nets (14 on M2), 52 of the cut spacing
-  table on V3 to V6, 15 end-of-line and 11 metal spacing markers, 4 others.
-  The router reached 100 in three iterations and kept them for the rest of
-  its 64, in both ECO rounds. The stage does not fail on them, sign-off's
-  `drc` ran on 578 of 2,888 windows and passed, and its `lvs` traced the metal
-  to the cells' pins and passed. The clean run of 62400c2 ended with 1,468
-  such markers. Removing the wires of the 70 nets named in them and routing
-  again cleared all 100 on a copy of the database (857 s on 14 threads), and
-  that step is now in the ECO script (`reroute_markers`, commit
-  5aafcfa), which stops the stage if markers remain. No layout has run with
-  it yet (runs/almond_wcd_build_2774eeb.rst).
+- Router markers: the 2774eeb build's top ECO left 100 (18 shorts between
+  signal nets, 14 on M2; 52 of the cut spacing table on V3 to V6; 15
+  end-of-line; 11 metal spacing; 4 others). The router reached 100 in three
+  iterations and kept them to its 64th. Sign-off's `drc` ran on 578 of 2,888
+  windows and passed, and `lvs` passed; neither shows that the markers are
+  false. Since 5aafcfa the ECO removes the wires of the signal nets named in
+  the markers and routes again, twice at most, and stops if markers remain.
+  In the 15e9019 run the top ECO's first round gave the same 100 markers;
+  both passes of the step removed their 70 nets' wires, routed the whole top
+  again and came back to the same 100, and the stage stopped. Inside the
+  ECO's session every detailed route reads guides for every net (about 35
+  minutes a pass on that machine), where the same step on a database read
+  afresh cleared the markers. Routing only the ECO's own nets and the
+  markers' nets was not written or tried (runs/clean_run_15e9019.rst).
+- No layout of the final commit's flow has a finished top or sign-off, and `make
+  handoff` has not run on any layout since 73e8aab. The 15e9019 run took 6 h
+  3 min to the top ECO's stop, so a whole clean `make signoff` there would
+  take well over 6 hours.
 - The top's cell area is 6,509.9 um2, 559.9 um2 over release 1.1's bar of
   5,950 um2, which was set for a top of 28,449 synthesized cells; the top now
   has 32,588. On the 73e8aab build the 8,250 scan flip-flops, the library's
@@ -128,11 +139,13 @@ runs/releases.rst.
   estimate, most of it in the commit table.
 - Release 1.1 (a common clock trunk and scan order by clock leaf) is deferred:
   its cell area misses, and its clock power and the top's own power were not
-  measured on the 2774eeb build (the 73e8aab build missed both). `make
-  handoff` was not run on the 2774eeb build.
+  measured on the 2774eeb build (the 73e8aab build missed both).
 - Whether the 62400c2 clean run's `rtl` failure and scan time-out came only
-  from that machine's slowness was not shown there. On this machine both
-  passed with the longer time-outs of bde1b2c.
+  from that machine's slowness was not shown. Commit bde1b2c doubled the top's
+  sign-off time-outs and gave its netlist simulations 4,000 s; on the 2774eeb
+  build's faster machine `rtl` passed in 1,677 s and the scan simulation in
+  1,112 s. The 15e9019 run, on a machine as slow as 62400c2's, did not reach
+  them.
 - The amended BIST rules leave two double-loss windows that the block does
   not prevent or report (document "Almond-WCD design review", "BIST of some
   slices"): a core reset or BIST of the partner before the partner's resync
