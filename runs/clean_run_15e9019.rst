@@ -1,6 +1,6 @@
-==========================================================
+=============================================================
 Clean-checkout make signoff, commit 15e9019 (top ECO stopped)
-==========================================================
+=============================================================
 
 A checkout of commit 15e9019 with an empty build folder ran ``make signoff
 RECORD=1`` on this machine from 06:33 UTC, with the flow's pinned thread
@@ -28,7 +28,7 @@ slice flow and ECO         06:33 to 07:51 UTC; the ECO's detailed route ended
 ``reset-sim-slice``        PASS
 ``design-figures-slice``   PASS, 2 of 2
 slice views                written one corner a session (8.5 min)
-top synthesis to ``final`` 08:00 to 10:10 UTC
+top, synthesis to final    08:00 to 10:10 UTC
 top ECO                    10:10 to 12:36 UTC, stopped: 100 router
                            markers after the marker step's two passes
 =========================  =================================================
@@ -89,18 +89,16 @@ markers, and the stage stopped:
 
 So the check that the stage stops on markers fails on this layout, as it
 would have on the 2774eeb build, and the step does not mend them inside the
-ECO's session. The probe on a copy of the 2774eeb database read afresh, with
-no guides in memory, cleared the same 100 markers (857 s on the faster
-machine). Inside the session the router reads guides for every net and
-returns to the same routing, so removing 70 nets' wires changes nothing.
+ECO's session, where the probe on a copy of the 2774eeb database read afresh
+cleared the same 100 markers (857 s on the faster machine).
 
-The router's header shows why each ECO route takes as long as the route
-stage: it reads 449,267 guides, one set for every net, and its 0th and 1st
-iterations took 16 and 15 minutes on 14 threads (3 h of CPU each), so it
-routes the whole top again rather than the nets whose wires the ECO removed.
-The second attempt took 2,264 s in all. This is the cause named for the
-2774eeb build's markers; how the ECO could route only its own nets was not
-tried.
+The router's header reads 449,267 guides, a set for every net, and the 0th
+and 1st iterations of round 1's second attempt took 16 and 15 minutes on 14
+threads (3 h of CPU each; 2,264 s for the attempt), about as long as the
+route stage's. The reading taken here is that each ECO route, the marker
+step's too, routes the whole top again from those guides and so comes back
+to the same routing; the probe's session, which had run no global route,
+did not. This was read from the logs and not tested.
 
 Where it stopped
 ================
@@ -114,10 +112,20 @@ route only its own nets and the markers' nets, for example from the
 database written and read afresh without the other nets' guides; it was not
 written or tried.
 
+Picture
+=======
+
+.. image:: pictures/almond_wcd_final_15e9019.png
+   :width: 700
+
+The top after its ``final`` stage, before the ECO, drawn by
+``scripts/layout_picture.py`` from the base variant's ``6_final.def`` with the
+slice's LEF and M7 and up hidden. The ECO wrote no database.
+
 Not run
 =======
 
 The top's sign-off, the top's own checks (scan, BIST, reset, flat timing and
-design figures), ``make handoff`` and the layout picture of this run. The
+design figures) and ``make handoff``. The
 top's cell area on this layout is therefore not known; ``signoff/pending``
 holds the 2774eeb figure.

@@ -29,8 +29,8 @@ top layout. A `make signoff RECORD=1` of 15e9019 on an empty build ran the
 slice to SIGNOFF PASS (28 passed, its ECO ended with 0 router markers) and the
 top to its ECO, which stopped on its own check with the same 100 router
 markers after the marker step's two passes, so the top was not signed off
-(runs/clean_run_15e9019.rst). The figures
-below come from the 2774eeb build unless a row says otherwise. The whole
+(runs/clean_run_15e9019.rst). The figures below come from the 2774eeb
+build unless a row says otherwise. The whole
 layout is made by `make signoff` from synthesis, so no ECO script or patch
 outside the flow is needed.
 
@@ -101,27 +101,27 @@ runs/reports/stage_times_73e8aab.tsv), not from a clean checkout. The 2774eeb
 build started from an empty build folder on a fresh checkout, but in two make
 runs and with the RTL change written while the slice was being laid out.
 `signoff/pending` holds one row, the top's cell area (own check
-`design-figures-top`), with the 2774eeb figure. Earlier builds and releases are listed in
-runs/releases.rst.
+`design-figures-top`), with the 2774eeb figure. Earlier builds and releases
+are listed in runs/releases.rst.
 
 ## Open
 
 - Router markers: the 2774eeb build's top ECO left 100 (18 shorts between
   signal nets, 14 on M2; 52 of the cut spacing table on V3 to V6; 15
   end-of-line; 11 metal spacing; 4 others). The router reached 100 in three
-  iterations and kept them to its 64th. Sign-off's `drc` ran on 578 of 2,888
-  windows and passed, and `lvs` passed; neither shows that the markers are
-  false. Since 5aafcfa the ECO removes the wires of the signal nets named in
+  iterations and kept them to its 64th; `drc` and `lvs` passed, and neither
+  shows that the markers are false. Since 5aafcfa the ECO removes the wires of the signal nets named in
   the markers and routes again, twice at most, and stops if markers remain.
   In the 15e9019 run the top ECO's first round gave the same 100 markers;
   both passes of the step removed their 70 nets' wires, routed the whole top
   again and came back to the same 100, and the stage stopped. Inside the
   ECO's session every detailed route reads guides for every net (about 35
-  minutes a pass on that machine), where the same step on a database read
-  afresh cleared the markers. Routing only the ECO's own nets and the
+  minutes a pass on that machine); the same step on a database read afresh
+  had cleared the markers. That this is the cause was read from the logs,
+  not tested. Routing only the ECO's own nets and the
   markers' nets was not written or tried (runs/clean_run_15e9019.rst).
-- No layout of the final commit's flow has a finished top or sign-off, and `make
-  handoff` has not run on any layout since 73e8aab. The 15e9019 run took 6 h
+- No layout of the final commit's flow has a finished top or sign-off, and
+  `make handoff` has not run on any layout since 73e8aab. The 15e9019 run took 6 h
   3 min to the top ECO's stop, so a whole clean `make signoff` there would
   take well over 6 hours.
 - The top's cell area is 6,509.9 um2, 559.9 um2 over release 1.1's bar of
